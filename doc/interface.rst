@@ -43,14 +43,16 @@ the reset takes effect a fixed number of edges later. With ``clk_core``
 running and ``rst_core_n`` changing just after edge k:
 
 * a falling ``rst_core_n`` lets the core take pairs up to the one sampled at
-  edge k+36. From edge k+37 every core register with a reset is cleared and
+  edge k+36, and configuration words up to edge k+32. From edge k+37 every core register with a reset is cleared and
   the east outputs are 0. The delay gives the link time to stop accepting
   allocations before the core stops (see `North link`_).
 * a rising ``rst_core_n`` makes edge k+6 the first edge that takes a pair.
   Pairs sampled at edges up to k+5 are ignored and are not counted as errors.
 
-``rst_mux_n`` puts the link in reset 6 to 8 ``clk_mux`` edges after it falls,
-and the link leaves reset 3 to 4 ``clk_mux`` edges after it rises. Each pin
+``rst_mux_n`` drops ``mux_alloc_ready`` within 4 ``clk_mux`` edges after it
+falls and puts the link in reset from the 6th to 8th edge, so an allocation
+taken before it is passed to the core first. The link leaves reset 3 to 4
+``clk_mux`` edges after the pin rises. Each pin
 must be held low for at least 40 ``clk_core`` cycles and 8 ``clk_mux``
 cycles, with both clocks running. At power-up both pins are held low.
 
@@ -81,7 +83,8 @@ What each reset clears:
      - cleared
      - kept. A message in flight goes back to its slot and is sent again.
    * - Link half of both crossings, ``mux_*`` outputs
-     - cleared (``mux_alloc_ready`` and ``mux_cplx_valid`` are 0)
+     - ``mux_alloc_ready`` and ``mux_cplx_valid`` are 0, the message data
+       outputs hold their value
      - cleared
    * - Core half of both crossings
      - cleared
@@ -352,6 +355,9 @@ closed picture of that type: complexity in bits [63:32] and bit count in bits
 A closed picture marks the channel's message slot pending with its type. If
 the slot was already pending, the older message is replaced and the new one
 carries ``mux_cplx_overrun``. Pending messages are sent lowest channel first.
+A slot stops being pending when its message is read for sending, which never
+happens in the cycles where a macroblock closes a picture, so a picture that
+closes after that read makes a new message without overrun.
 
 East output
 -----------
@@ -457,9 +463,10 @@ All ``mux_*`` ports are on ``clk_mux``. Both directions cross to the core
 with a four-phase handshake on synchronized request and acknowledge levels,
 with the data held still while the request is up. An allocation for channel
 12 to 15 is taken and ignored. An allocation writes only the drain bytes of
-the channel's VBV record. It applies from the first decision whose record
-read follows its write, which is at most 12 ``clk_core`` cycles after the
-request reaches the core. ``mux_alloc_ready`` is low while an allocation is
+the channel's VBV record. The core copies it on the edge it sees the
+request and writes it within three cycles, since only the macroblock slots go
+ahead of it. It applies from the first decision whose record read follows
+that write. ``mux_alloc_ready`` is low while an allocation is
 being passed to the core, so at most one is in flight. ``mux_cplx_*`` data is
 held while ``mux_cplx_valid`` is high.
 
@@ -478,17 +485,22 @@ Ordering
 * Pairs of one macroblock are weighted with the matrices, picture parameters
   and scale tables in force when its first pair entered. These writes travel
   with the pairs, so they are ordered by construction.
-* TARGET, FULLNESS and DRAIN go through a queue that writes the VBV record
-  only after every macroblock that entered before them has written back, and
-  before the record read of any macroblock that entered after them.
+* TARGET, FULLNESS and DRAIN go through a queue of eight words that writes
+  the VBV record only after every macroblock that entered before them has
+  written back, and before the record read of any macroblock that entered
+  after them. The queue does not write from a macroblock's last pair to its
+  write-back, about 20 edges, so firmware must send at most eight of these
+  words in any 24 consecutive cycles. A word that finds the queue full is
+  lost and sets ``out_error_flags[4]``.
 * The VBV record of a macroblock is read at a fixed edge before its decision
   and its fullness is written back at a fixed edge after it. In each of these
   edges the macroblock owns the SRAM, and allocations and queued writes wait.
   Since macroblocks start at least 192 edges apart, the write-back of a
   channel always precedes that channel's next read.
-* An allocation and a DRAIN word for one channel that reach the SRAM in the
-  same cycle cannot happen, since the SRAM takes one write per cycle. The
-  later write wins, and the queue goes first when both are waiting.
+* The SRAM takes one access per cycle: the macroblock's slots first, then a
+  waiting allocation, then the queue. When an allocation and a queued DRAIN
+  word for one channel wait together, the allocation is written first and
+  the DRAIN word overwrites it.
 * In each level buffer a word is read about 210 edges after it was written
   and about 300 edges before it is written again, so no cycle reads and
   writes one address.
@@ -564,7 +576,8 @@ has no parameters. All are on ``clk_core``.
    * - ``bc_cfg_valid``, ``bc_cfg_lane``
      - 1, 2
      - in
-     - Scale table write, and which of the two lanes takes it.
+     - Scale table write, and the number of the lane that takes it (0 or 1,
+       other values write nothing).
    * - ``bc_cfg_channel``, ``bc_cfg_scale_code``, ``bc_cfg_quant_scale``,
        ``bc_cfg_reciprocal``
      - 4, 5, 7, 18

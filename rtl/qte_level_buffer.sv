@@ -95,7 +95,7 @@ module qte_level_buffer
 
   // The two-port macro does not resolve a read and a write of one address
   no_read_write_collision: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_valid && read_busy && write_address == read_address)
   );
 
