@@ -1,0 +1,115 @@
+# Quantizer trial engine: RTL checks, synthesis, layout and sign-off
+
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+LEVELS := qte_trial qte_top
+IHP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.PHONY: all synth ref lint bench layout early equiv signoff FORCE \
+	$(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+	$(addprefix signoff-,$(LEVELS))
+
+# Sources, as the design files list them
+design_field = $(shell $(PYTHON) -c 'import json, sys; \
+	import os; v = json.load(open(sys.argv[1])) if os.path.exists(sys.argv[1]) else {}; \
+	[v := (v or {}).get(k) for k in sys.argv[2:]]; \
+	print(" ".join(v) if isinstance(v, list) else (v or ""))' $(1) $(2))
+TRIAL_RTL := $(call design_field,designs/qte_trial.json,files)
+TOP_RTL := $(call design_field,designs/qte_top.json,files)
+SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
+BENCH_TOP := $(call design_field,designs/qte_top.json,bench top)
+BENCH_FILES := $(filter-out $(TOP_RTL),$(call design_field,designs/qte_top.json,bench files))
+
+# Content digests
+# A stage is redone when the digest of its inputs changes. Dates are not
+# compared, because the build folder outlives each fresh checkout.
+# $(call digest,FILES,WORDS) rewrites $@ only when the sum differs
+define digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Synthesis
+$(BUILD)/qte_trial/synth.digest: FORCE
+	$(call digest,$(TRIAL_RTL) constraints/qte_trial.sdc constraints/qte_trial.func.sdc \
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+
+$(BUILD)/qte_top/synth.digest: FORCE
+	$(call digest,$(TOP_RTL) constraints/qte_top.sdc constraints/qte_top.func.sdc \
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+
+$(BUILD)/ref_sky130/synth.digest: FORCE
+	$(call digest,$(SKY130_RTL) constraints/qte_top.sdc constraints/qte_top.func.sdc \
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+
+synth-qte_trial: $(BUILD)/qte_trial/synth.v
+synth-qte_top: $(BUILD)/qte_top/synth.v
+synth: $(addprefix synth-,$(LEVELS))
+ref: $(BUILD)/ref_sky130/synth.v
+
+# RTL checks
+lint: $(BUILD)/lint/ihp_cells.v
+	$(call lint_rtl,qte_trial,$(TRIAL_RTL))
+	$(call lint_rtl,qte_top,$(TOP_RTL))
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@$(PYTHON) -c 'import json; \
+		b = json.load(open("designs/qte_top.json"))["bench"] or {}; \
+		[print(p) for p in b.get("plusargs", [])]' > $(BUILD)/bench/runs.txt
+	@status=0; run=0; while read -r args; do run=$$((run + 1)); \
+		if $(call run_bench,run$$run,$$args); then echo "PASS $$args"; \
+		else echo "FAIL $$args ($(BUILD)/bench/run$$run.log)"; status=1; fi; \
+	done < $(BUILD)/bench/runs.txt; exit $$status
+
+# Layout, from flow/layout.mk; the partition is placed and routed first
+FINAL_DEF_qte_trial ?= $(BUILD)/qte_trial/final.def
+FINAL_DEF_qte_top ?= $(BUILD)/qte_top/final.def
+PLACED_NETLIST_qte_trial ?= $(BUILD)/qte_trial/place.v
+
+layout: $(FINAL_DEF_qte_trial) $(FINAL_DEF_qte_top)
+
+# Constraint checks before routing, on the placed DEF where the flow names
+# one and else on the synthesized netlist
+EARLY_qte_trial ?= $(BUILD)/qte_trial/synth.v
+EARLY_qte_top ?= $(BUILD)/qte_top/synth.v
+
+early-qte_trial: $(EARLY_qte_trial)
+	signoff run signoff/qte_trial.toml --early $< --out $(BUILD)/signoff/qte_trial.early
+
+early-qte_top: $(EARLY_qte_top)
+	signoff run signoff/qte_top.toml --early $< --out $(BUILD)/signoff/qte_top.early
+
+early: $(addprefix early-,$(LEVELS))
+
+# Equivalence of the partition's netlist after global placement with its RTL
+$(BUILD)/qte_trial/equiv.digest: $(PLACED_NETLIST_qte_trial) FORCE
+	$(call digest,$(PLACED_NETLIST_qte_trial) $(TRIAL_RTL) $(EQUIV_SCRIPT),$(TOOL_VERSIONS))
+
+$(BUILD)/qte_trial/equiv/report.json: $(BUILD)/qte_trial/equiv.digest
+	$(call prove,qte_trial,$(PLACED_NETLIST_qte_trial),$(BUILD)/qte_trial/stages,clk_core,$(TRIAL_RTL))
+
+equiv: $(BUILD)/qte_trial/equiv/report.json
+
+# Sign-off, partition before top
+signoff-qte_trial: $(FINAL_DEF_qte_trial)
+	signoff run signoff/qte_trial.toml -j $(THREADS)
+
+signoff-qte_top: signoff-qte_trial $(FINAL_DEF_qte_top)
+	signoff run signoff/qte_top.toml -j $(THREADS)
+
+# Checks of the project's own that sign-off does not make, from their owners'
+# make fragments
+OWN_CHECKS ?=
+
+signoff: synth ref layout equiv signoff-qte_trial signoff-qte_top $(OWN_CHECKS)
+
+all: signoff

@@ -1,0 +1,76 @@
+{
+  "top": "qte_trial",
+  "files": [
+    "rtl/qte_pkg.sv",
+    "rtl/ihp/qte_clock_gate.sv",
+    "rtl/ihp/qte_sram_2p_512x32.sv",
+    "rtl/qte_quantizer.sv",
+    "rtl/qte_vlc_length.sv",
+    "rtl/qte_lane.sv",
+    "rtl/qte_scale_table.sv",
+    "rtl/qte_level_buffer.sv",
+    "rtl/qte_trial.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qte_tb",
+    "files": [
+      "rtl/ihp/qte_sync.sv",
+      "rtl/ihp/qte_reset_sync.sv",
+      "rtl/ihp/qte_sram_1p_256x32.sv",
+      "rtl/ihp/qte_sram_1p_256x64.sv",
+      "rtl/qte_reset.sv",
+      "rtl/qte_input.sv",
+      "rtl/qte_config.sv",
+      "rtl/qte_weight.sv",
+      "rtl/qte_intra_dc.sv",
+      "rtl/qte_broadcast.sv",
+      "rtl/qte_east_config.sv",
+      "rtl/qte_rate.sv",
+      "rtl/qte_complexity.sv",
+      "rtl/qte_output.sv",
+      "rtl/qte_link.sv",
+      "rtl/qte_top.sv",
+      "tb/qte_model_pkg.sv",
+      "tb/qte_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_trial0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/qte_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/qte_trial.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": 16500
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
