@@ -9,7 +9,7 @@ IHP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: all synth ref lint bench layout early equiv signoff FORCE \
+.PHONY: all synth ref lint bench layout early equiv signoff ci FORCE \
 	$(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -89,6 +89,18 @@ early-qte_top: $(EARLY_qte_top)
 	signoff run signoff/qte_top.toml --early $< --out $(BUILD)/signoff/qte_top.early
 
 early: $(addprefix early-,$(LEVELS))
+
+# A placed level must be legal, fully supplied and fully constrained; the
+# same step writes its netlist
+placed-sanity-%: $(BUILD)/%/place.odb flow/checks/placed_sanity.tcl
+	$(call layout_env,$*) $(ROUTER) -exit flow/checks/placed_sanity.tcl
+
+$(BUILD)/qte_trial/place.v: $(BUILD)/qte_trial/place.odb flow/checks/placed_sanity.tcl
+	$(MAKE) placed-sanity-qte_trial
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
 
 # Equivalence of the partition's netlist after global placement with its RTL
 $(BUILD)/qte_trial/equiv.digest: $(PLACED_NETLIST_qte_trial) FORCE

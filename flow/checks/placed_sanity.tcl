@@ -1,0 +1,76 @@
+# Stop on what the placed level must never carry forward
+# Fails on an illegal macro or cell placement, a supply pin without a net,
+# a supply net that check_power_grid rejects, or an endpoint that the SDC
+# leaves untimed. Writes the placed netlist for the equivalence check.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
+
+read_db $out_dir/place.odb
+read_sdc $::env(SDC)
+set_layers
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name ok detail} {
+    global failures
+    puts [format "%s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+# Legal placement, macros included
+set placement_ok [expr {![catch {check_placement -verbose} message]}]
+verdict placement $placement_ok [expr {$placement_ok ? "check_placement clean" : $message}]
+
+set macro_faults {}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults [$inst getName]
+    }
+}
+verdict macros [expr {![llength $macro_faults]}] \
+    [expr {[llength $macro_faults] ? "not fixed inside the core: $macro_faults" : "fixed inside the core"}]
+
+# Supply pins on supply nets
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr floating
+            if {$floating <= 5} {
+                puts "  [$inst getName]/[[$iterm getMTerm] getName] has no $type net"
+            }
+        }
+    }
+}
+verdict supply_pins [expr {$floating == 0}] "$floating supply pins off their nets"
+
+foreach net {VDD VSS} {
+    set grid_ok [expr {![catch {check_power_grid -net $net} message]}]
+    verdict grid_$net $grid_ok [expr {$grid_ok ? "in one piece" : $message}]
+}
+
+# Untimed endpoints, unclocked registers, missing port delays, loops
+# check_setup gives 1 when it finds nothing.
+set setup_clean [check_setup -verbose]
+verdict constrained $setup_clean [expr {$setup_clean ? "check_setup clean" : "check_setup lists the items above"}]
+
+write_verilog $out_dir/place.v
+
+if {$failures} {
+    puts "placed sanity of $level: $failures failed"
+    exit 1
+}
+puts "placed sanity of $level: all passed"

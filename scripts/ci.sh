@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Checks of every landing, in order; prints one line a step and a count
+set -u
+cd "$(dirname "$0")/.."
+
+build=build
+mkdir -p "$build/ci"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local log="$build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), log $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Sign-off's function checks on the RTL and bench of both levels
+step signoff-top-function signoff run signoff/qte_top.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/ci_qte_top"
+step signoff-trial-function signoff run signoff/qte_trial.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/ci_qte_trial"
+
+# The partition through global placement, then its placed netlist
+step synth make synth
+step place-trial make place-trial
+step placed-sanity make placed-sanity-qte_trial
+step layout-check make layout-check-qte_trial
+step equivalence make equiv
+
+# Constraints of both levels before routing
+step early-trial make early-qte_trial EARLY_qte_trial="$build/qte_trial/place.def"
+step early-top make early-qte_top
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
