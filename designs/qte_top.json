@@ -56,21 +56,22 @@
     "top": "qte_tb",
     "files": [
       "tb/qte_model_pkg.sv",
+      "tb/qte_stimulus_pkg.sv",
       "tb/qte_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=hd",
-      "+test=tables",
-      "+test=extremes",
-      "+test=rate",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=north_hold",
-      "+test=protocol"
+      "+test=workload +seed=1",
+      "+test=hd +seed=2",
+      "+test=tables +seed=3",
+      "+test=extremes +seed=4",
+      "+test=rate +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=link_reset +seed=7",
+      "+test=north_hold +seed=8",
+      "+test=protocol +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

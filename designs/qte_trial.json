@@ -44,13 +44,22 @@
       "rtl/qte_link.sv",
       "rtl/qte_top.sv",
       "tb/qte_model_pkg.sv",
+      "tb/qte_stimulus_pkg.sv",
       "tb/qte_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_trial0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=hd +seed=2",
+      "+test=tables +seed=3",
+      "+test=extremes +seed=4",
+      "+test=rate +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=link_reset +seed=7",
+      "+test=north_hold +seed=8",
+      "+test=protocol +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
