@@ -36,6 +36,7 @@ endef
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 # Synthesis
 $(BUILD)/qte_trial/synth.digest: FORCE
@@ -120,7 +121,7 @@ signoff-qte_top: signoff-qte_trial $(FINAL_DEF_qte_top)
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
-OWN_CHECKS ?=
+OWN_CHECKS ?= checks
 
 signoff: synth ref layout equiv signoff-qte_trial signoff-qte_top $(OWN_CHECKS)
 

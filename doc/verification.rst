@@ -150,3 +150,91 @@ keeps its stimulus away from the others:
   queue depth is not given.
 * Saturation of the complexity (2^32 - 1) and the picture bit count
   (2^28 - 1) is modelled but not reached in any run.
+
+Project checks
+--------------
+
+Five checks of our own cover what the sign-off command leaves out. Each is a
+make target of ``checks/checks.mk`` and writes under ``build/checks``. They
+read the netlists and databases that synthesis and layout leave behind and
+never rebuild them, so a missing input fails the check. ``make checks`` runs
+all five in a few minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Inputs
+     - Passes when
+   * - ``check-rtl-identity``
+     - file lists of both kits, input sums recorded by each synthesis
+     - common files are the same, kit folders match
+   * - ``check-xcheck``
+     - RTL, IHP and sky130 netlists, netlists of the layout
+     - no control output is unknown after the resets have acted
+   * - ``check-scan``
+     - placed (or, with ``LAYOUT_STAGE=final``, routed) databases
+     - every flop is on a chain, every chain shifts both patterns
+   * - ``check-ports``
+     - sky130 reference, IHP netlists, RTL, every run of the testbench
+     - port traces are identical at every clock edge
+   * - ``check-flat-timing``
+     - final netlists and SPEF of the top and the partition
+     - no setup or hold violation in either mode at either corner
+
+RTL identity pairs the IHP and sky130 file lists of the top entry by entry.
+Outside ``rtl/ihp`` and ``rtl/sky130`` both lists must name the same file,
+and the sums that the IHP top, the IHP partition and the sky130 reference
+recorded for it when they were synthesized must agree, so a reference built
+from an older checkout fails. The two kit folders must hold the same files,
+each declaring one module of its own name with the same ports, and no file
+outside them may instantiate a cell or SRAM of either kit.
+
+The four-state check runs a bench of its own (``tests/xcheck_tb.sv``) in the
+simulator on the RTL, the synthesized IHP levels, the sky130 reference and
+the netlists written from the layout. Every input is unknown while the reset
+pins are first held low, and every field that is not sampled stays unknown
+afterwards. The bench configures channel 3, sends intra and non-intra
+macroblocks, one of an unconfigured channel, an interrupted one, an
+allocation and complexity messages under a random ready, then resets the
+core and later the link in mid-traffic and works on. Once both pins have
+been low for 40 ``clk_core`` and 8 ``clk_mux`` edges, no one-bit output,
+``out_error_flags`` or ``out_drop_count`` may be unknown at any edge of
+either clock. Note that a four-state run cannot show a lost reset on a
+register that took a known value before the reset acted. The mutants of the
+sign-off command cover that case.
+
+The scan check writes the netlist of each level from its database, traces
+every chain from ``scan_in`` to ``scan_out`` through buffers, delay cells
+and, at the top, through the partitions, and requires every flop to be on a
+chain. It then shifts both levels in one simulation (``tests/scan_tb.sv``)
+with ``scan_mode`` and ``scan_en`` high and both clocks at 20 MHz: one chain
+length of an alternating pattern, then two of random bits, through the 4
+partition chains and the 21 top chains, with the partition's netlist inside
+the top. Each chain must return exactly the bits it was given, delayed by its
+traced length. The kit's flop models get 100 ps on Q in a run-time copy,
+because without a delay some simulators let a flop behind a clock gate or a
+tree buffer take its neighbour's new value.
+
+The port check runs every ``+test`` run of the testbench on the sky130
+reference (OpenRAM models, read data after the falling edge), on the IHP
+netlists (top and partition, with the PDK's behavioural SRAM models) and on
+the RTL. A separate top (``tests/port_trace.sv``) instantiates the bench and
+samples every top-level port 1 ps after each edge of either clock, once both
+reset pins have been low for their minimum time, and writes a line whenever a
+port changed. A script compares the sky130 trace with the other two and the
+IHP trace with the RTL, edge by edge, four-state values included. All builds
+run from one copy of the bench and the RTL, taken at the start. With
+``PORT_BUILDS="sky130 ihp rtl layout"`` the netlists of the layout join in,
+with ``scan_out`` left out, since they drive it from the chains.
+
+Flat timing reads the final netlists of the top and the partition, the
+top's SPEF and the partition's SPEF once for each of the four instances
+(``read_spef -path``), and the top's constraints of each mode with the clocks
+propagated, in one session for each mode and corner. It reports the worst
+paths and fails on negative setup or hold slack. The flow's SPEF is one
+nominal extraction for both corners, and ``FLAT_SPEF_<level>_<corner>`` can
+name the per-corner parasitics that sign-off extracts instead.
+``check-flat-timing-placed`` runs the same script on the placed levels with
+parasitics estimated from placement and ideal clocks, which is a trial of
+the script only, since hold is not yet repaired there.
