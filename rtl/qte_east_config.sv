@@ -79,6 +79,14 @@ module qte_east_config
   assign head_valid = count_q != 4'd0;
   assign {head_kind, head_channel, head_data} = entry_q[read_q];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  // Checks start once the reset has acted, because a random start can read
+  // as out of reset for the first edges.
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n == 1'b0)
+      reset_acted <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) pop |-> head_valid);
 
 endmodule
