@@ -2,6 +2,7 @@
   "top": "qte_trial",
   "files": [
     "rtl/qte_pkg.sv",
+    "rtl/qte_check_enable.sv",
     "rtl/ihp/qte_clock_gate.sv",
     "rtl/ihp/qte_sram_2p_512x32.sv",
     "rtl/qte_quantizer.sv",
@@ -59,7 +60,8 @@
       "+test=core_reset +seed=6",
       "+test=link_reset +seed=7",
       "+test=north_hold +seed=8",
-      "+test=protocol +seed=9"
+      "+test=protocol +seed=9",
+      "+test=rate +seed=10 +period_ns=16"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,14 +79,15 @@ module qte_east_config
   assign head_valid = count_q != 4'd0;
   assign {head_kind, head_channel, head_data} = entry_q[read_q];
 
-  // Checks start once the reset has acted, because a random start can read
-  // as out of reset for the first edges.
-  logic reset_acted = 1'b0;
+  // Assertions
+  logic check_enable;
 
-  always_ff @(posedge clk)
-    if (rst_n == 1'b0)
-      reset_acted <= 1'b1;
+  qte_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(check_enable)
+  );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

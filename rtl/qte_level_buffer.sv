@@ -93,17 +93,18 @@ module qte_level_buffer
       read_select <= read_sampled;
     end
 
-  // Checks start once the reset has acted, because a random start can read
-  // as out of reset for the first edges.
-  logic reset_acted = 1'b0;
+  // Assertions
+  logic check_enable;
 
-  always_ff @(posedge clk)
-    if (rst_n == 1'b0)
-      reset_acted <= 1'b1;
+  qte_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(check_enable)
+  );
 
   // The two-port macro does not resolve a read and a write of one address
   no_read_write_collision: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted)
+    @(posedge clk) disable iff (!check_enable || rst_n !== 1'b1)
     !(write_valid && read_busy && write_address == read_address)
   );
 

@@ -163,15 +163,16 @@ module qte_output
       out_drop_count <= drop_count;
     end
 
-  // Checks start once the reset has acted, because a random start can read
-  // as out of reset for the first edges.
-  logic reset_acted = 1'b0;
+  // Assertions
+  logic check_enable;
 
-  always_ff @(posedge clk)
-    if (rst_n == 1'b0)
-      reset_acted <= 1'b1;
+  qte_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(check_enable)
+  );
 
   // The first level pair and the header leave together
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) mux_start_q |-> mux_valid_q);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) mux_start_q |-> mux_valid_q);
 
 endmodule

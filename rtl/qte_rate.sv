@@ -320,24 +320,25 @@ module qte_rate
     else
       fullness_new = {fullness_whole[23:0], balance_fraction};
 
-  // Checks start once the reset has acted, because a random start can read
-  // as out of reset for the first edges.
-  logic reset_acted = 1'b0;
+  // Assertions
+  logic check_enable;
 
-  always_ff @(posedge clk)
-    if (rst_n == 1'b0)
-      reset_acted <= 1'b1;
+  qte_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(check_enable)
+  );
 
   // Slot spacing
   // A macroblock's schedule ends before the next one's starts, so the
   // write-back of a channel precedes that channel's next record read.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) mb_done |-> step == 5'd0);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) mb_done |-> step == 5'd0);
   // Queued words never take a macroblock's slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) queue_pop |-> !mb_slot);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) queue_pop |-> !mb_slot);
   // Every word that entered before a macroblock is written before its read
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) mb_done |-> !queue_valid);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) mb_done |-> !queue_valid);
   // The totals arrive exactly when the decision takes them
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) (valid_q != 4'd0) |-> step == STEP_DECIDE);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) step == STEP_DECIDE |-> valid_q == 4'hf);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) (valid_q != 4'd0) |-> step == STEP_DECIDE);
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) step == STEP_DECIDE |-> valid_q == 4'hf);
 
 endmodule

@@ -93,16 +93,17 @@ module qte_weight
     .read_data      (reciprocal_pair)
   );
 
-  // Checks start once the reset has acted, because a random start can read
-  // as out of reset for the first edges.
-  logic reset_acted = 1'b0;
+  // Assertions
+  logic check_enable;
 
-  always_ff @(posedge clk)
-    if (rst_n == 1'b0)
-      reset_acted <= 1'b1;
+  qte_check_enable u_check_enable (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .enable(check_enable)
+  );
 
   // A word takes the slot of a missing pair, so the two never meet
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_acted) !(read_next && weight_write));
+  assert property (@(posedge clk) disable iff (!check_enable || rst_n !== 1'b1) !(read_next && weight_write));
 
   // Pairs wait three edges for their reciprocal
   typedef struct packed {
