@@ -626,4 +626,7 @@ Partition timing, with edges counted at the partition's own registers:
   edges.
 * The partition takes only complete macroblocks. A ``bc_mb_start`` before
   the 192nd pair restarts the count, and the totals of the interrupted
-  macroblock never appear.
+  macroblock never appear. A cycle with ``bc_valid`` low inside a macroblock
+  pauses it, so the pair count and the write pointer hold. The top never
+  sends such a gap, since it drops an interrupted macroblock at its west
+  port.
