@@ -23,6 +23,9 @@ Checks
      - Cycle by cycle. The first pair of a taken macroblock is expected on
        edge 224 after its first pair in, the other 191 on the following
        edges, and zeros on every other edge, from edge 40 of the run on.
+       Apart from the model, every east output must be 0 from edge k+37 of
+       a core reset until edge 224 after the first edge that takes a pair
+       again.
    * - ``out_error_flags``, ``out_drop_count``
      - Every observed value must be one the model held within the last 256
        edges, in the model's order, and the final value must match. The
@@ -30,8 +33,8 @@ Checks
        tightest check that does not assume one.
    * - Complexity messages
      - Content and order of every message taken, and the data held while
-       ``mux_cplx_valid`` waits. After a link reset the last message taken
-       may be seen once more.
+       ``mux_cplx_valid`` waits. A message taken twice fails, except that
+       after a link reset the last message taken may be seen once more.
    * - ``mux_alloc_ready``, ``mux_cplx_valid``
      - Low from the third ``clk_mux`` edge after ``rst_core_n`` falls until
        edge k+6 after it rises, and from the eighth ``clk_mux`` edge after
@@ -42,6 +45,10 @@ Checks
        record that was never written, and an allocation taken between 140
        and 250 edges after a start of its channel, where the decision would
        depend on the crossing delay. Either ends the run as failed.
+
+The stimulus can aim a macroblock at any candidate. It asks the model for
+the bits of every candidate under the current configuration and predictors,
+and writes the fullness that puts that candidate exactly at the target.
 
 The model checks itself at the start of every run on hand-worked cases: the
 reciprocals, table 7-6, weighting and levels, the DC sizes of tables B-12
@@ -61,7 +68,7 @@ Runs
 ----
 
 Every run takes ``+period_ns`` as the ``clk_core`` period (8.695 ns when
-absent) and has a watchdog. ``clk_mux`` runs at 37.037 ns with a phase that
+absent, and the first one given wins) and has a watchdog. ``clk_mux`` runs at 37.037 ns with a phase that
 depends on the seed.
 
 .. list-table::
@@ -89,6 +96,11 @@ depends on the seed.
        change, several slices a picture, matrix and picture parameter
        changes between macroblocks, a scale-table change between two
        macroblocks of one channel with the picture's complexity checked.
+       Then every scale code from 1 to 31 under both q_scale_types on
+       channels 8 to 11, in four tables a channel, with intra and non-intra
+       macroblocks aimed at every candidate in turn and pictures of three
+       macroblocks, so every lane decides and complexity messages of all
+       three picture types come from these channels.
      - DR-1, DR-2
    * - ``+test=extremes +seed=4``
      - Coefficients of -2048 and 2047 everywhere, levels clipped at 2047,
@@ -110,7 +122,8 @@ depends on the seed.
        port, traffic during reset, an allocation held back, an ignored start
        at edge k+5 and a counted one at k+6, a channel missing one scale
        word, the predictor restart after reset, macroblocks before and after
-       reconfiguration.
+       reconfiguration. A second reset makes edge k+37 the header edge of an
+       intra macroblock, which must then never appear.
      - DR-9
    * - ``+test=link_reset +seed=7``
      - Link reset while messages wait behind a held link, a picture closing
@@ -125,10 +138,21 @@ depends on the seed.
    * - ``+test=protocol +seed=9``
      - Stray pair, gap, configuration word and early start inside a
        macroblock, predictors left by an interrupted intra macroblock,
-       unconfigured channels 4 and 13, reserved opcodes, weight 0, scale code
-       0, per-channel words to channels 12 and 15, CLEAR, a channel lacking
-       only DRAIN, drop count saturation at 255.
+       unconfigured channels 4 and 13. Each bad word comes alone after a
+       CLEAR, so its own flag must show: reserved opcodes, weight 0, scale
+       code 0 on candidates 0 and 2 of a configured channel (whose old codes
+       must stay), and PICTURE, SCALE, TARGET, FULLNESS and DRAIN to channels
+       12 to 15. New codes for the even candidates only, written after the
+       odd ones, with macroblocks aimed at each odd candidate. Then a
+       channel lacking only DRAIN, one whose missing scale word comes with
+       code 0 and stays unconfigured, drop count saturation at 255.
      - DR-8
+   * - ``+test=rate +seed=10 +period_ns=16``
+     - The rate run with ``clk_core`` at 16 ns. The core then sees an
+       allocation's request only after the next ``clk_mux`` edge, so the
+       link must hold the allocation while the multiplexer drives other
+       values on the idle port.
+     -
 
 DR-6 (scan), DR-10 (utilization) and DR-11 (SRAM hold) are covered by the
 scan simulation and the sign-off runs, not by this bench.
@@ -150,6 +174,9 @@ keeps its stimulus away from the others:
   queue depth is not given.
 * Saturation of the complexity (2^32 - 1) and the picture bit count
   (2^28 - 1) is modelled but not reached in any run.
+* The specification gives ``clk_core`` only at 115 MHz, but both link
+  crossings are asynchronous and counted in edges, so one run takes the core
+  at 62.5 MHz and expects the same behaviour.
 
 Project checks
 --------------
