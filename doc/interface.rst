@@ -629,4 +629,11 @@ Partition timing, with edges counted at the partition's own registers:
   macroblock never appear. A cycle with ``bc_valid`` low inside a macroblock
   pauses it, so the pair count and the write pointer hold. The top never
   sends such a gap, since it drops an interrupted macroblock at its west
-  port.
+  port. Pairs without ``bc_mb_start`` outside a macroblock bring no totals.
+* A scale table write applies to every macroblock whose first pair reaches
+  the input register on a later edge.
+* Read-outs start at least 192 edges apart.
+* With ``rst_core_n`` falling just after edge k, both valid outputs are low
+  from edge k+2 on and a running read-out is dropped. With it rising just
+  after edge m, edge m+2 is the first that takes a pair or a read-out. The
+  scale tables keep their contents, and the write pointer restarts at 0.

@@ -178,6 +178,111 @@ keeps its stimulus away from the others:
   crossings are asynchronous and counted in edges, so one run takes the core
   at 62.5 MHz and expects the same behaviour.
 
+Partition testbench
+-------------------
+
+Through the top, a partition only ever sees clean macroblock streams, and
+the rate decision hides the bits and levels of most lanes. The partition
+testbench (``qte_trial_tb``) therefore drives one ``qte_trial`` at its own
+ports, as the specification's section Partition ports defines them, and
+checks both lanes on every edge. Sign-off runs it as an extra bench of the
+partition. Its model and stimulus (``qte_trial_bench_pkg``) reuse the
+quantizer, DC and coded-bit functions of ``qte_model_pkg``. The whole run
+is generated before the first edge as a queue of cycles, and one driver
+process changes the inputs just after each rising edge, as the register
+beside the partition does in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - ``bits_valid``
+     - High exactly on edge t+7 for the last pair of every complete
+       macroblock at edge t, low on every other edge.
+   * - ``bits_*``
+     - On that edge: both totals, both coded block patterns, both scale
+       codes and quantiser_scales latched at the start, and ``bits_base``.
+       The write pointer starts at 0 after reset and advances once per
+       pair, wrapping at 512.
+   * - ``lvl_valid``
+     - High on edges r+3 to r+194 for ``rd_valid`` at edge r, low otherwise.
+   * - ``lvl_level0``, ``lvl_level1``
+     - Each pair against the model's copy of the named lane's buffer at
+       (``rd_base`` + i) mod 512.
+
+A read-out is only issued when every word it covers was written since the
+last reset, at least 12 edges before it leaves, and will not be written
+again before it is read. The bench thus assumes neither the write latency
+nor the outcome of a read and a write of one address in one cycle, and a
+gate-level run never reads a word from its random start. The stimulus
+fails the run if it breaks this rule. Outputs are judged from edge 3 on,
+after the reset held from time 0 has acted.
+
+Scale codes are drawn per lane so that the two lanes of a channel never
+share a quantiser_scale, with S = floor((262144 + q) / (2q)) on
+``bc_cfg_reciprocal``. The weighted magnitudes X are picked so that lane 0
+sees a chosen level, and lane 1 gets whatever its own scale makes of them.
+Tags on pairs other than the first, and every field of an idle port, carry
+random values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=basic +seed=1``
+     - All 12 channels of both lanes written, lane 1 first for half of them,
+       and then words for lanes 2 and 3 that must write nothing. 48
+       macroblocks, intra with both VLC formats and non-intra, back to back
+       and with gaps, a channel rewritten during its own macroblock and
+       again on the edge before its next first pair. Every macroblock read
+       back from one lane at its base, mostly back to back.
+   * - ``+test=extremes +seed=2``
+     - q of 1 on one lane and 112 or 62 on the other, X of 32768 (levels
+       clipped at 2047, escapes everywhere), empty and all-zero
+       macroblocks (non-intra totals 0, coded block pattern 0), table edges
+       ((0,40), (0,41), (1,18), (1,19), the first "1s", runs of 62 and 63,
+       the last level of every run and the one after), DC differentials of
+       0, 1, -1 and plus or minus 2047, DC bits from 0 to 31.
+   * - ``+test=protocol +seed=3``
+     - Early ``bc_mb_start`` after 1, 2, 31, 32, 100 and 191 pairs, pauses
+       inside macroblocks (see below), and read-outs of either lane at
+       random bases across macroblocks and across the wrap.
+   * - ``+test=reset +seed=4``
+     - Resets of 1 to 5 edges in mid-macroblock while a read-out runs, in
+       mid-read-out alone, after a first pair, in a pause and with a
+       macroblock's totals on their way. Each is followed by a first pair
+       and a scale write in the first cycle after it, and by macroblocks of
+       channels whose scale tables were written before the reset.
+   * - ``+test=stray +seed=5``
+     - 512 pairs without ``bc_mb_start`` after a complete macroblock, then a
+       reset and normal traffic.
+   * - ``+test=random +seed=6``, ``+seed=7``
+     - Random mix of the above: scale writes at any time, early starts,
+       pauses, resets, gaps and read-outs at any base.
+
+Each run takes well under a second of simulation.
+
+Where the specification gives no outcome, the bench takes these readings:
+
+* A cycle without ``bc_valid`` inside a macroblock pauses it. The pair
+  count and the write pointer hold, and the totals leave seven edges after
+  the last pair, wherever that falls.
+* The partition's reset register delays the pin by one edge. With the pin
+  falling just after edge k, no output is judged at edge k+1, and from edge
+  k+2 both valid outputs are low and a running read-out is abandoned. With
+  the pin rising just after edge m, edge m+2 is the first that takes an
+  access. Scale tables keep their contents, as at the top.
+* A scale write applies to a macroblock whose first pair is in the input
+  register on a later edge, including the very next one. The bench never
+  writes a channel on the edge of that channel's first pair, and never
+  writes within three edges before a reset reaches the partition.
+* Pairs without ``bc_mb_start`` outside a macroblock bring no totals, since
+  the partition takes only complete macroblocks. Their words and the write
+  pointer are left open, so a reset follows them.
+* Read-outs start at least 192 edges apart.
+
 Project checks
 --------------
 

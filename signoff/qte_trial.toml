@@ -43,3 +43,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# The partition at its own ports
+[[extra_bench]]
+top = "qte_trial_tb"
+files = ["rtl/qte_pkg.sv", "rtl/qte_check_enable.sv", "rtl/ihp/qte_clock_gate.sv", "rtl/ihp/qte_sram_2p_512x32.sv",
+         "rtl/qte_quantizer.sv", "rtl/qte_vlc_length.sv", "rtl/qte_lane.sv", "rtl/qte_scale_table.sv",
+         "rtl/qte_level_buffer.sv", "rtl/qte_trial.sv", "tb/qte_model_pkg.sv", "tb/qte_trial_bench_pkg.sv",
+         "tb/qte_trial_tb.sv"]
+plusargs = ["+test=basic +seed=1", "+test=extremes +seed=2", "+test=protocol +seed=3", "+test=reset +seed=4",
+            "+test=stray +seed=5", "+test=random +seed=6", "+test=random +seed=7"]
