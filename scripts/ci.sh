@@ -25,9 +25,9 @@ step() {
 
 # Sign-off's function checks on the RTL and bench of both levels
 step signoff-top-function signoff run signoff/qte_top.toml -j 8 \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/ci_qte_top"
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_top"
 step signoff-trial-function signoff run signoff/qte_trial.toml -j 8 \
-    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/ci_qte_trial"
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_trial"
 
 # The partition through global placement, then its placed netlist
 step synth make synth

@@ -105,3 +105,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan, and the RTL ties scan_out low"
+
+# Outline frozen at RTL freeze: one column of four partitions in a 1.6:1 die
+# (the plan, section RTL freeze)
+[[goal]]
+figure = "die_width_um"
+min = 3016.9
+max = 3017.7
+
+[[goal]]
+figure = "die_height_um"
+min = 1885.8
+max = 1886.6
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

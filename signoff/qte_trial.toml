@@ -53,3 +53,30 @@ files = ["rtl/qte_pkg.sv", "rtl/qte_check_enable.sv", "rtl/ihp/qte_clock_gate.sv
          "tb/qte_trial_tb.sv"]
 plusargs = ["+test=basic +seed=1", "+test=extremes +seed=2", "+test=protocol +seed=3", "+test=reset +seed=4",
             "+test=stray +seed=5", "+test=random +seed=6", "+test=random +seed=7"]
+
+# Outline frozen at RTL freeze, from the measured cell area at 53%
+# utilization (the plan, section RTL freeze)
+[[goal]]
+figure = "core_width_um"
+min = 2547.0
+max = 2547.7
+
+[[goal]]
+figure = "core_height_um"
+min = 370.0
+max = 370.9
+
+[[goal]]
+figure = "die_width_um"
+min = 2556.6
+max = 2557.3
+
+[[goal]]
+figure = "die_height_um"
+min = 377.6
+max = 378.4
+
+[[goal]]
+figure = "utilisation_pct"
+min = 50.0
+max = 53.0
