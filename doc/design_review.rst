@@ -11,8 +11,9 @@ R2-2). Later work that changes the architecture is reviewed the same way
 and adds its rows here.
 
 Entries of the form ``+test=NAME`` are runs of the top-level testbench,
-which compares the ports with the reference model. Entries marked
-(planned) do not exist yet.
+which compares the ports with the reference model (the verification page,
+section Runs). Layout figures come from the whole sign-off of each level,
+runs/2026-12-21-qte_trial-route.rst and runs/2026-12-21-qte_top-route.rst.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,10 @@ which compares the ports with the reference model. Entries marked
      - Each lane latches its scale code and quantiser_scale when a
        macroblock starts and returns them with the bit totals on
        ``bits_*``. The header and the complexity take them from there.
-     - ``+test=tables``, new scale codes between two macroblocks of one
-       channel
+     - ``+test=tables +seed=3``, new scale codes between two macroblocks
+       of one channel with the picture's complexity checked, and the
+       partition's ``+test=basic +seed=1``, scale codes rewritten during a
+       macroblock and on the edge before the next one
    * - DR-2
      - A slice starts at macroblock 45 of an SD I-picture. With no slice tag
        the Y DC predictor still holds 60 from the previous block instead of
@@ -44,9 +47,10 @@ which compares the ports with the reference model. Entries marked
      - ``in_slice_start`` added, and predictors reset as ISO/IEC 13818-2
        clause 7.2.1 requires. intra_dc_precision, intra_vlc_format and
        q_scale_type come per channel in the PICTURE word, in stream order.
-     - ``+test=tables``, every DC precision and both VLC formats with
-       several slices per picture, and ``+test=extremes``, DC extremes at
-       every precision
+     - ``+test=tables +seed=3`` and ``+test=workload +seed=1``, every DC
+       precision and both VLC formats with several slices per picture,
+       ``+test=extremes +seed=4``, DC clipping at every precision, and the
+       partition's ``+test=extremes +seed=2``, DC bits from 0 to 31
    * - DR-3
      - A FULLNESS word for channel 5 is taken at edge 192, right after
        macroblock m of channel 5. Released after m's decision (208), it is
@@ -57,8 +61,8 @@ which compares the ports with the reference model. Entries marked
        written back, and land before any later record read. Each byte of
        the VBV record has one owner in each slot. The plan, section Memory
        slots, gives the edge arithmetic.
-     - ``+test=rate``, a FULLNESS word between two macroblocks of one
-       channel, and the RTL's assertions on VBV slot ownership
+     - ``+test=rate +seed=5``, a FULLNESS word between two macroblocks of
+       one channel, and the RTL's assertions on VBV slot ownership
    * - DR-4
      - 4 Mbit/s over 40,500 macroblocks a second is 98.765 bits a
        macroblock. A 16-bit integer drain of 98 loses 31,000 bits a second
@@ -67,8 +71,9 @@ which compares the ports with the reference model. Entries marked
      - Fullness 24.16 and drain 16.16 in fixed point, two words a channel.
        The worst drift is 3.1 bit/s, 36 days to one VBV (the plan, section
        Word widths).
-     - ``+test=rate`` and ``+test=hd``, fullness read back and compared
-       with the model after many fractional drains and an allocation
+     - ``+test=rate +seed=5``, the SD drain of 98.765 bits over 24
+       macroblocks, and ``+test=hd +seed=2``, fractional drains over 80 HD
+       macroblocks, each followed by decisions probed at the limit
    * - DR-5
      - Choosing the lane count by cell count can keep 1 lane (4 candidates,
        7 SRAMs) or 3 (12 candidates, 15 SRAMs), while the function fixes 8
@@ -77,8 +82,12 @@ which compares the ports with the reference model. Entries marked
      - ``TRIAL_LANES`` is 2. Cell counts are compared with the estimate at
        synthesis and after placement, and a gap corrects the estimate, not
        the logic.
-     - first synthesis (planned), and first full layout pass (planned),
-       with the cell counts of each level in the run table
+     - first synthesis (runs/2026-12-21-synth.rst), synthesis of the
+       frozen RTL and the whole sign-off runs. A partition has 9,107 cells
+       at synthesis and 11,257 placed, 55% of the estimate with every unit
+       of the specification built and tested, and the top 13,444 and 18,581
+       of its own. The estimate was corrected (the plan, section Levels and
+       memories).
    * - DR-6
      - In shift, a 0 shifted into a partition's reset register clears every
        flop of that partition, and the crossing synchronizers do the same
@@ -86,8 +95,10 @@ which compares the ports with the reference model. Entries marked
      - high
      - In scan mode every reset path is forced to its pin after its last
        flop, and ``scan_mode`` is a partition pin.
-     - scan shift simulation of alternating patterns through every chain of
-       both levels (planned)
+     - the project's scan check (``make check-scan``), which traces every
+       chain of both levels and shifts alternating and random patterns
+       through the four partition chains and the 21 chains of the top, with
+       the partition's netlist inside it
    * - DR-7
      - Channel 0 is configured and starts before any allocation arrives.
        Its decisions read drain bytes that nothing has written, and gate-level
@@ -95,8 +106,11 @@ which compares the ports with the reference model. Entries marked
      - medium
      - Configuring a channel writes its whole VBV record, an initial drain
        included, and the channel counts as configured only then.
-     - ``+test=rate``, macroblocks before the first allocation, and
-       gate-level runs from random and all-ones memories (planned)
+     - ``+test=rate +seed=5``, macroblocks before the first allocation,
+       and sign-off's gate-level runs from random and all-ones starts,
+       which pass on the partition. The top's recorded run failed at a level
+       buffer assertion from an all-ones start, and its run on the frozen
+       RTL is not yet recorded.
    * - DR-8
      - A WEIGHT word inside intra macroblock n changes Y3, Cb and Cr but not
        Y0 to Y2. A gap of 9 cycles inside a macroblock makes the decision
@@ -105,7 +119,10 @@ which compares the ports with the reference model. Entries marked
      - A macroblock is 192 pairs on consecutive cycles. A gap, a
        configuration word or an early start inside it is a protocol error
        with a defined outcome and a sticky flag.
-     - ``+test=protocol``, each violation with its stated outcome
+     - ``+test=protocol +seed=9``, each violation with its stated outcome,
+       and the partition's ``+test=protocol +seed=3`` and
+       ``+test=stray +seed=5``, early starts, pauses and stray pairs at the
+       partition's ports
    * - DR-9
      - A core reset in mid-picture clears the scale tables while the
        transform block keeps sending, so the next macroblock is quantized
@@ -114,27 +131,31 @@ which compares the ports with the reference model. Entries marked
      - Each channel has a configured flag that a core reset clears.
        Macroblocks of an unconfigured channel are dropped and counted. The
        interface specification lists what each reset clears.
-     - ``+test=core_reset``, a reset in mid-traffic with pairs sent across
-       the release, and macroblocks before and after reconfiguration
+     - ``+test=core_reset +seed=6``, a reset in mid-traffic with pairs sent
+       across the release and macroblocks before and after
+       reconfiguration, and the partition's ``+test=reset +seed=4``, scale
+       tables kept across resets
    * - DR-10
      - With utilization counted as cells over the core less the macros, the
        partition reads 53% where the sign-off figure reads 67%, and the
        halos are not counted at all.
      - medium
-     - Utilization is (cells + macros) over the core. The partition core
-       grows to 1.29 mm2 (est.) and the die to about 3,400 x 2,130 um.
-     - first full layout pass (planned), own utilization script beside the
-       sign-off figure
+     - Utilization is (cells + macros) over the core. The partition is
+       sized for 53% from its measured cell area (the plan, section RTL
+       freeze).
+     - whole sign-off of the partition, 52.1%, the same as the project's
+       layout check reads
    * - DR-11
      - The SRAM inputs need up to 1.0 ns of hold at the slow corner
        (0.35 ns fast) against 0.3 to 0.4 ns of flop clock-to-output, so
        hold fails unless the SRAM clocks come early.
      - medium
-     - Every SRAM clock pin is advanced by 0.8 ns (est.), derived in the
-       plan, section SRAM clocking, which also gives the read path 1.85 ns
-       of slack (est.).
-     - first full layout pass (planned), hold at the slow and fast corners
-       in the sign-off runs of both levels
+     - Every SRAM clock pin is advanced by at least 0.8 ns, derived in the
+       plan, section SRAM clocking. Each SRAM clock comes from its own
+       buffer chain, 0.82 to 0.97 ns ahead of the registers in the
+       partition and 0.86 to 0.95 ns at the top.
+     - whole sign-off runs, hold at the slow and fast corners: worst
+       +0.073 ns in the partition and +0.086 ns at the top, both fast
    * - R2-1
      - A reset of one domain alone either loses allocations that the link
        has already accepted, or disturbs the domain that keeps running.
@@ -144,8 +165,10 @@ which compares the ports with the reference model. Entries marked
        each half of a crossing is cleared synchronously from a synchronized
        copy of the other domain's reset, and both crossings are four-phase
        handshakes.
-     - ``+test=core_reset`` and ``+test=link_reset``, each reset alone in
-       mid-traffic with allocations and messages in flight
+     - ``+test=core_reset +seed=6`` and ``+test=link_reset +seed=7``, each
+       reset alone in mid-traffic with allocations and messages in flight,
+       and ``+test=rate +seed=10 +period_ns=16``, an allocation held by the
+       link until a slower core sees it
    * - R2-2
      - Nothing selects which of the eight stored weight matrices a
        macroblock uses.
@@ -153,8 +176,9 @@ which compares the ports with the reference model. Entries marked
      - The PICTURE word carries an intra and a non-intra matrix number per
        channel. Any channel can name any of the eight matrices, which are
        stored in the scan order of the channels that use them.
-     - ``+test=tables`` and ``+test=workload``, channels with different
-       matrices, exact levels against the model
+     - ``+test=tables +seed=3``, all eight matrices with two channels
+       alternating, and ``+test=workload +seed=1``, twelve channels, each
+       with exact levels against the model
 
 The reviewers also worked these parts of the plan and found them sound:
 the latency table (25 of 33 hops), the level buffer distances (reads about
@@ -162,4 +186,7 @@ the latency table (25 of 33 hops), the level buffer distances (reads about
 and pin edges from the kit's LEF views, the two-port read path with its
 register at the pins, a 1.7 mm broadcast hop of about 0.5 ns, the pin
 counts per edge, the 21 scan chains, the IR-drop split and the layers, and
-the throughput for 12 SD or 2 HD programs.
+the throughput for 12 SD or 2 HD programs. As built, the path uses 26 of
+the 33 hops, and a level buffer word is read 206 edges after its write and
+at least 306 before its overwrite (the plan, sections Latency schedule and
+Memory slots).

@@ -56,30 +56,69 @@ chip, because it orders the two domains itself:
 No clock is generated, divided or gated toward the outside, and the block
 has one supply.
 
+Outline
+-------
+
+The block is a rectangle of 3,017.28 x 1,886.22 um (5.69 mm2, 1.600:1),
+frozen at RTL freeze (the plan, section RTL freeze). Its core lies 9.6 um
+in from the west and east edges and 7.56 um in from the south and north,
+2,998.08 x 1,871.10 um. The four partitions stand in one column in the
+middle, the reciprocal SRAM in the north-west corner and the VBV and
+complexity SRAMs in the north-east corner. The figures below come from the
+whole sign-off of the block (runs/2026-12-21-qte_top-route.rst), with each
+partition's own run (runs/2026-12-21-qte_trial-route.rst) counted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, core (um)
+     - 3,017.28 x 1,886.22, 2,998.08 x 1,871.10
+   * - Utilization, partitions counted as macros
+     - 79.6%
+   * - Power at 115 MHz
+     - 89.7 mW, 66.96 mW of it in the SRAMs and partitions
+   * - Static IR drop, worst rail
+     - 0.073% at the top, 0.041% in a partition
+   * - Clock latency and skew of the top's registers
+     - 2.45 ns, 0.339 ns, port skew 0.124 ns
+   * - Setup and hold, worst
+     - +1.492 ns (slow corner), +0.086 ns (fast corner)
+
 Pins, timing and power
 ----------------------
+
+The pins were placed by the layout scripts on these stretches of each
+edge, counted from the south-west corner. The exact positions are in the
+block's DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer, position (um)
      - Neighbour
      - Budget outside the block
    * - west
      - ``in_*`` (36)
+     - Metal3, y = 1,074 to 1,586
      - transform block
      - 3.5 ns input delay on ``clk_core``
    * - east
      - ``out_*`` (71)
+     - Metal3, y = 624 to 1,586
      - VLC packer
      - 3.9 ns output delay on ``clk_core``
    * - north
      - ``mux_*`` (107), ``clk_mux``, ``rst_mux_n``
+     - Metal2, x = 948 to 1,408, between the reciprocal and complexity SRAMs
      - transport multiplexer link
      - 20 ns in and out on ``clk_mux``
    * - south
      - ``scan_*`` (44), ``clk_core``, ``rst_core_n``
+     - Metal2, x = 101 to 2,916
      - test access
      - timed in scan shift at 20 MHz
 
@@ -87,13 +126,15 @@ Every top port is registered at its edge. The views assume that each input
 is driven by an ``sg13g2_buf_4`` and that each output drives 10 fF on the
 west and east edges and 20 fF on the north edge and the scan pins. A
 neighbour with a heavier load or a weaker driver must be timed from the
-Liberty views, not from these figures. The pin order of the west and east
-edges is written by the layout scripts and handed over with the views, so
-the transform block and the VLC packer can place their pins to match.
+Liberty views, not from these figures. The layout scripts place the pins
+within the stretches above but write no separate pin order file yet, so
+the transform block and the VLC packer take the order of the west and east
+pins from the block's DEF.
 
 The block takes its supply from the chip grid on TopMetal2, which must
 cover the block's TopMetal2 supply straps. Inside the block the static IR
-drop is held to 3% per rail from those straps to the deepest cell. The
+drop is held to 3% per rail from those straps to the deepest cell. It was
+measured at 0.073% at the top and 0.041% in a partition. The
 chip's own drop up to the straps comes on top of that. Signals inside the
 block use Metal1 to TopMetal1, and TopMetal2 over the block belongs to the
 chip grid.
@@ -101,34 +142,49 @@ chip grid.
 Hand-off views
 --------------
 
-These views are handed over, each built by the Makefile from a clean
-checkout.
+``make layout`` builds these views from a clean checkout, partition first,
+and ``make ref`` the sky130 netlist. Each file is written beside the
+database of its level under ``build/qte_top`` or ``build/qte_trial``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Content
    * - GDS
-     - the whole block, partitions and SRAMs merged
+     - ``qte_top/final.gds``
+     - the whole block, with the cells', the SRAMs' and the partition's
+       own layouts merged
+   * - DEF
+     - ``qte_top/final.def``, ``qte_trial/final.def``
+     - routed layout of each level, pin positions included
    * - LEF
-     - abstract of ``qte_top`` (and of ``qte_trial``), pins and obstructions
+     - ``qte_trial/qte_trial.lef``
+     - abstract of the partition, for the top. An abstract of ``qte_top``
+       is not built yet.
    * - Liberty
-     - timing model of ``qte_top`` at each corner: slow (1.08 V, 125 C),
-       typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``qte_trial/qte_trial_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``,
+       ``_fast_1p32V_m40C``
+     - timing view of the routed partition at each corner: slow (1.08 V,
+       125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). A timing
+       view of ``qte_top`` is not built yet.
    * - Netlist
-     - the IHP gate-level netlist, and the sky130 reference netlist built
-       from the same RTL
+     - ``final.v`` of each level, ``build/ref_sky130/synth.v``
+     - the IHP gate-level netlists from the layout, and the sky130
+       reference netlist built from the same RTL
    * - SPEF
-     - parasitics of each level at each extraction corner
+     - ``final.spef`` of each level
+     - parasitics from one extraction with the kit's nominal rules, used
+       for every corner. Sign-off extracts each corner on its own.
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``constraints/qte_top.sdc`` with ``qte_top.func.sdc`` and
+       ``qte_top.shift.sdc``
+     - constraints of the ``func`` and ``shift`` modes, kept in the
+       repository rather than built
    * - Pin order
-     - west and east edges, for the two neighbours
-
-Both netlists must give identical port traces under the full testbench,
-cycle for cycle, because the IHP part is a second source of the sky130 one
-and it works with the same neighbours and firmware.
+     - none
+     - not written yet. The DEF holds every pin position.
 
 Configuring a channel
 ---------------------

@@ -22,9 +22,9 @@ What is seen at the ports is specified in the interface specification. This
 page derives the sizes, the floorplan, the clocking and the margins behind
 it.
 
-Figures marked (est.) are planning estimates. They are replaced by measured
-figures at the first synthesis and frozen at RTL freeze, together with the
-die outline.
+The RTL is frozen (section RTL freeze), and the sizes, edges and margins on
+this page are those of the design as built. Figures still marked (est.) are
+the plan's own estimates, kept beside the measured ones as history.
 
 Levels and memories
 -------------------
@@ -35,23 +35,35 @@ Levels and memories
    * - Level
      - Instances
      - Contents
-     - Cells (est.)
+     - Cells at synthesis (registers)
+     - Placed cells
    * - ``qte_trial``
      - ``u_trial0`` (south) to ``u_trial3`` (north)
      - two trial lanes, two level buffers, scale tables, read-out select
-     - 16,500 each
+     - 9,107 (1,526)
+     - 11,257
    * - ``qte_top``
      - 1
      - input and configuration decode, weighting, intra DC, broadcast, rate
        controller, complexity history, east configuration queue, level
        gather, north link, reset control
-     - 13,000 of its own
+     - 13,444 of its own (3,628)
+     - 18,581 of its own
 
-The 79,000 placed cells of the requirements are 4 x 16,500 + 13,000. The
-lane count ``TRIAL_LANES`` is 2, because only two lanes per partition give
-the eight candidate scales and the eleven SRAMs that the function fixes.
-If the counts at synthesis or after placement are far from the estimate, we
-first look for missing function and otherwise correct the estimate here.
+Cell counts leave out fill, the SRAMs and the partitions. The counts at
+synthesis are those of the frozen RTL, and the placed counts come from the
+whole sign-off of each level (runs/2026-12-21-qte_trial-route.rst and
+runs/2026-12-21-qte_top-route.rst). Sign-off counts 49,016 cells over all
+levels (its figure ``all_levels_cells``). The sky130 reference, synthesized
+flat from the same RTL, has 41,233 cells (9,739 registers).
+
+The requirements estimated 79,000 placed cells, as 4 x 16,500 + 13,000.
+The block as built places about 4 x 11,257 + 18,581 = 63,600. The partition
+has 55% of its planned 16,500 cells. No function is missing from it, since
+every unit of the specification is built and tested, so the planned size
+was corrected and the logic left as it is. The lane count ``TRIAL_LANES``
+is 2, because only two lanes per partition give the eight candidate scales
+and the eleven SRAMs that the function fixes.
 
 The SRAM outlines below are taken from the kit's LEF views.
 
@@ -89,65 +101,159 @@ supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The macros
 block Metal1 to Metal4 over their whole outline. They are never rotated,
 and their pin edge always faces the logic that uses them.
 
-Partition size
---------------
+RTL freeze
+----------
 
-Utilization is counted as (standard cells + macros) over the core area, the
-convention of OpenROAD's ``report_design_area`` and of the sign-off figure.
-The partition has no power ring, so its core is its outline less a margin
-of a few micrometres, which the layout scripts add and the arithmetic below
-neglects.
+The RTL is frozen at commit 5e4f68e, which holds its last change. The
+outline of each level was derived from the frozen RTL's measured cell area
+as below, and it is now a goal of the specification. The sign-off
+configurations hold it: the partition's ``core_width_um``,
+``core_height_um``, ``die_width_um`` and ``die_height_um`` within a fraction
+of a micrometre of the figures below and ``utilisation_pct`` between 50 and
+53, and the top's ``die_width_um``, ``die_height_um`` and their ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Core (um2)
+     - Die (um)
+     - Die (um2)
+   * - ``qte_trial``
+     - 2,547.36 x 370.44
+     - 943,644
+     - 2,556.96 x 378.00
+     - 966,531
+   * - ``qte_top``
+     - 2,998.08 x 1,871.10
+     - 5,609,707
+     - 3,017.28 x 1,886.22 (1.600:1)
+     - 5,691,254
+
+The partition's floorplan script sizes its core from the synthesized
+netlist. Every flop is later swapped for its scan twin, and the clock tree
+and repair add about 15%:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-   * - Standard cells at synthesis (est.)
-     - 16,500 cells x 20 um2 = 330,000 um2 (scan flops included)
-   * - Standard cells after the clock tree and repair (est.)
-     - 380,000 um2 (about 15% more)
-   * - Level buffers
-     - 2 x 150,650 = 301,300 um2
-   * - Core at 53%
-     - (380,000 + 301,300) / 0.53 = 1,285,500 um2, about 1.29 mm2 (est.)
-   * - Utilization at synthesis
-     - (330,000 + 301,300) / 1,285,500 = 49% (est.)
-   * - Standard cells in the area beside the SRAMs
-     - 380,000 / (1,285,500 - 301,300) = 39% (est.)
+     - Area (um2)
+   * - Standard cells at synthesis
+     - 147,317
+   * - Scan twins
+     - +22,150
+   * - After clock tree and repair, x 1.15
+     - 194,887
+   * - Level buffers, 2 x 150,650
+     - +301,300
+   * - Core at 53% utilization
+     - 496,187 / 0.53 = 936,202
 
-The 53% applies to the final placed partition. The low density beside the
-SRAMs is deliberate, because the lanes' levels converge on the SRAMs' pin
-edges and the halos around them need routing room.
+The shape is chosen so that four partitions in a column, with the channels
+and strips of section Die outline, make a 1.6:1 die. With core width w and
+height h, core margins of 4.8 um (west and east) and 3.78 um (south and
+north), strips of 200 + 260 um across and 220 + 40 um up, and three channels
+of 37.8 um:
+
+* W = (w + 9.6) + 460 = w + 469.6
+* H = 4 (h + 7.56) + 3 x 37.8 + 260 = 4h + 403.64
+* W = 1.6 H, so w = 6.4h + 176.22
+* w h = 936,202 um2, so 6.4 h\ :sup:`2` + 176.22 h - 936,202 = 0
+
+This gives h = 368.95 um. The script rounds h up to whole rows
+(98 x 3.78 = 370.44 um) and then w = 2,547.04 um up to whole sites
+(0.48 um), 2,547.36 um.
+
+The top's floorplan script takes the partition's outline from its abstract.
+The column gives H = 4 x 378.00 + 3 x 37.8 + 220 + 40 = 1,885.40 um and
+W = 2,556.96 + 460 = 3,016.96 um. W is already a little over 1.6 H, so the
+height follows the width, 3,016.96 / 1.6 = 1,885.60 um, and the die is
+rounded up to 3,017.28 x 1,886.22 um on the site and row grid. Its core is
+9.6 um in from the west and east edges and 7.56 um in from the south and
+north.
+
+Partition size
+--------------
+
+Utilization is counted as (standard cells + macros) over the core area, the
+convention of OpenROAD's ``report_design_area`` and of the sign-off figure.
+The partition has no power ring, so its core is its outline less the
+margins above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned (est.)
+     - Whole sign-off
+   * - Standard cells
+     - 16,500, 380,000 um2 after repair
+     - 11,257, 190,314 um2
+   * - Level buffers
+     - 301,300 um2
+     - 301,300 um2
+   * - Core
+     - 1,285,500 um2
+     - 943,644 um2
+   * - Utilization
+     - 53%
+     - 52.1%
+   * - Standard cells in the area beside the SRAMs
+     - 39%
+     - 30%
+
+The placed figures are those of the whole sign-off of the partition
+(runs/2026-12-21-qte_trial-route.rst). The placed cell area came in 2%
+under the floorplan script's 194,887 um2, so the partition sits at 52.1%
+(sign-off's ``utilisation_pct``, and the project's layout check reads the
+same) against the 53% it was sized for. The plan had counted 16,500 cells
+at 20 um2 each, and the synthesized partition has 9,107 cells at 16.2 um2
+on average.
+
+The low density beside the SRAMs is deliberate, because the lanes' levels
+converge on the SRAMs' pin edges and the halos around them need routing
+room.
 
 Die outline
 -----------
 
-The die is a rectangle of aspect 1.6:1 (width to height). The four
-partitions stand in one column, all in orientation R0, separated by 40 um
-channels. Around the column the top has a west strip of 200 um (input and
-broadcast registers), an east strip of 260 um (rate controller and level
-gather), a north strip of 220 um (a row of its three SRAMs, 119 um high,
-with a 101 um logic band beneath) and a 40 um margin on the south.
+The four partitions stand in one column, all in orientation R0, separated
+by channels of 37.8 um (ten rows) that the top closes to its cells, so they
+carry only wires. Around the column the top has a west strip of 200 um
+(input and broadcast registers), an east strip of 260 um (rate controller
+and level gather), a north strip of 220 um (a row of its three SRAMs,
+119 um high, with a logic band beneath) and a 40 um margin on the south.
+On the site and row grid the partitions sit at x = 200.16 um and at
+y = 41.58, 457.38, 873.18 and 1,288.98 um (south-west corners), so the
+column ends at y = 1,666.98 um, under a north strip of 219.24 um, and the
+east strip is 260.16 um wide.
 
-With partition width w and height h:
+.. list-table::
+   :header-rows: 1
 
-* W = w + 200 + 260 = w + 460
-* H = 4h + 3 x 40 + 220 + 40 = 4h + 380
-* W = 1.6 H, so w = 6.4h + 148
-* w h = 1,285,500 um2, so 6.4 h\ :sup:`2` + 148 h - 1,285,500 = 0
+   * - Figure
+     - Planned (est.)
+     - Whole sign-off
+   * - Partition die (um)
+     - 2,943 x 437
+     - 2,556.96 x 378.00
+   * - Top die (um)
+     - 3,403 x 2,128 (7.24 mm2)
+     - 3,017.28 x 1,886.22 (5.69 mm2)
+   * - Channels (um)
+     - 40
+     - 37.8
+   * - Top utilization, partitions counted as macros
+     - not estimated
+     - 79.6%
 
-This gives h = 436.8 um and w = 2,943.2 um (est.). We take 2,943 x 437 um
-partitions, which make the die 3,403 x 2,128 um, about 3,400 x 2,130 um or
-7.24 mm2 (est.). The partitions sit at x = 200 um and at y = 40, 517, 994
-and 1,471 um (south corners), so the column ends at y = 1,908 um under the
-north strip. The layout scripts snap these figures to the placement grid
-(0.48 x 3.78 um sites), which moves them by a few micrometres.
-
-The top keeps 7.24 - 4 x 1.29 = 2.10 mm2 (est.) outside the partitions. Its
-cells after repair (about 13,000 x 20 x 1.15 = 299,000 um2, est.) and its
-SRAMs (235,850 um2) fill about 26% of it, most of which is channel and
-strip length that the long wires need anyway.
+The top's figures come from its whole sign-off
+(runs/2026-12-21-qte_top-route.rst). Its core holds 1.74 mm2 outside the
+partitions. Its own cells (366,028 um2 placed) and SRAMs (235,850 um2) fill
+35% of it, and the rest is mostly channel and strip length that the long
+wires need anyway.
 
 Floorplan
 ---------
@@ -156,13 +262,13 @@ Floorplan
 
                       north: mux_*, clk_mux, rst_mux_n
    +--------------------------------------------------------------------+
-   | [reciprocal 417x119]            [VBV 784x119] [complexity 784x119] |
+   | [reciprocal 417x119]            [complexity 784x119] [VBV 784x119] |
    |  input decode, config,           link, complexity, rate access     |
    |  weighting                                                         |
    +-------+----------------------------------------------------+-------+
    |       | u_trial3         lanes        [level 0] [level 1]  |       |
    |       |                                 rd_, bits_, lvl_ > |       |
-   |       +------------------- 40 um channel ------------------+       |
+   |       +------------------ 37.8 um channel -----------------+       |
    | in_*  | u_trial2                                           | rate  |
    | pins  |                                                    | ctrl, |
    |       +----------------------------------------------------+ level |
@@ -174,12 +280,12 @@ Floorplan
    |       +----------------------------------------------------+       |
    |                        40 um south margin                          |
    +--------------------------------------------------------------------+
-     200 um          partitions 2,943 x 437 um, R0               260 um
+     200 um       partitions 2,556.96 x 378.00 um, R0            260 um
                  south: scan_*, clk_core, rst_core_n        (not to scale)
 
 Inside a partition the two level buffers sit side by side at the east end
-of the north edge, pins facing south, with the logic band of 217 um under
-them. The lanes fill the west part and the band under the SRAMs. The
+of the north edge, pins facing south, with a logic band of about 150 um
+under them. The lanes fill the west part and the band under the SRAMs. The
 partition's ports are placed by the layout scripts as follows.
 
 .. list-table::
@@ -203,11 +309,13 @@ partition's ports are placed by the layout scripts as follows.
 
 At the top, the reciprocal SRAM sits in the north-west corner beside the
 input decode and weighting, and the VBV and complexity SRAMs sit in the
-north-east corner beside the rate controller and the link. The broadcast
-root drives one register bank in the west strip beside each partition's
-west pins, so each partition gets its own load. The rate controller sits at
-mid-height of the east strip, where the bit totals of all four partitions
-converge.
+north-east corner beside the rate controller and the link, the VBV SRAM
+at the corner itself. The broadcast root drives one register bank in the
+west strip beside each partition's west pins, so each partition gets its
+own load. The bit totals are received in the east strip beside each
+partition, and the rate controller is placed at the north-east corner,
+where it meets the east strip, the complexity history and the east
+configuration queue.
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +395,22 @@ needs
 
 where 0.95 is the early OCV derate on the launch and d\ :sub:`clk` is the 5%
 derate on about 1 ns of clock path that the flop and the SRAM do not share
-(est.). We plan an advance of 0.8 ns on every SRAM clock pin, at both
-levels. The clock tree script taps each SRAM clock from a tree level that
-arrives 0.8 ns ahead of the register leaves, and keeps the slew at the SRAM
-clock pin near 0.1 ns, because each extra 0.1 ns of clock slew adds about
-0.03 ns of hold. An input that still misses hold at its real slews gets a
-hold buffer in repair.
+(est.). Every SRAM clock pin is therefore advanced by at least 0.8 ns, at
+both levels. No tap of the registers' tree lies early enough near the
+SRAMs, so the clock tree script takes the SRAM clock pins off the tree and
+gives each SRAM its own buffer chain from the clock pin, with a strong
+buffer every 500 um and the last one under the SRAM's pins. The registers'
+tree is then delayed at its root until the later SRAM is 0.8 ns ahead. The
+last buffer keeps the clock slew at the pins low, because each extra 0.1 ns
+of clock slew adds about 0.03 ns of hold. An input that still misses hold
+at its real slews gets a hold buffer in repair.
+
+As built, the SRAM clocks are 0.82 to 0.97 ns ahead of the registers in
+the partition and 0.86 to 0.95 ns ahead at the top. The worst hold of
+either level is at the fast corner, +0.073 ns in the partition and
++0.086 ns at the top, and at the slow corner it is +0.306 ns and +0.326 ns
+(whole sign-off of each level, runs/2026-12-21-qte_trial-route.rst and
+runs/2026-12-21-qte_top-route.rst).
 
 The advance costs nothing elsewhere and gives the read path its margin:
 
@@ -379,9 +497,10 @@ its clock-to-output and the wire in the strip.
      - under 100 um
      - 0.4 ns
    * - ``rd_*`` in, east
-     - select register at the rate controller
-     - up to 900 um
-     - 0.7 ns
+     - register in the east strip beside the partition, fed by the select
+       root
+     - under 100 um
+     - 0.4 ns
    * - ``bits_*``, ``lvl_*`` out, east
      - receive register in the east strip beside the partition
      - under 100 um
@@ -390,8 +509,10 @@ its clock-to-output and the wire in the strip.
 The long wires of the design lie inside the top, one register hop each:
 the broadcast from the weighting at the north-west corner to the bank beside
 ``u_trial0`` is about 1.7 mm (about 0.5 ns buffered, est.), and the bit
-totals travel from the receive registers to the rate controller over up to
-900 um (est.). The flat timing of both levels together is the check that decides.
+totals from the receive registers and the read-out select from the select
+root each cross up to 900 um of the east strip to and from the rate
+controller (est.). The flat timing of both levels together is the check
+that decides, and it passed (section Not yet measured).
 
 Word widths
 -----------
@@ -505,72 +626,196 @@ and about as many allocations, far below what a four-phase handshake at
 Latency schedule
 ----------------
 
-Edge 0 samples a macroblock's first pair at the west pins and edge 191 its
-last. The first level pair leaves the east output register at edge 224 for
-every macroblock, which gives 33 register hops from the last pair to the
-first level. The path needs 25 of them. The read-out timer counts from the
-first pair, so the 8 spare hops are held in the decision register and never
-move the port timing. They are the reserve for crossings that placement
-shows to be long, and are spent only with a run record.
+Edge 0 takes a macroblock's first pair into the west input register, and
+edge i its pair i, so the last pair is there at edge 191. The first level
+pair leaves the east output register at edge 224 for every macroblock,
+which gives 33 register hops from the last pair to the first level. The
+path uses 26 of them. The read-out timer counts from the first pair, so the
+7 spare hops are held in the decision register and never move the port
+timing. They are the reserve for crossings that placement shows to be
+long, and are spent only with a run record.
 
-.. list-table:: Planned edges, from the hop table. The RTL's edges replace
-   them once it is written.
+Each pair runs through the top's front end on fixed edges after it enters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or access
+   * - i + 1
+     - framing register, macroblock context, PICTURE, STAGE, the written
+       masks and the configured flags take effect, reciprocal request
+       register (address matrix x 32 + pair index k, or a WEIGHT write
+       with R(w)), SCALE register with q and S(q)
+   * - i + 2
+     - reciprocal SRAM control register at the macro
+   * - i + 3
+     - the macro samples (read or write)
+   * - i + 4
+     - R in the wrapper register
+   * - i + 5
+     - partial products, DC result register
+   * - i + 6
+     - rounding and DC merge
+   * - i + 7
+     - broadcast root
+   * - i + 8
+     - register beside each partition (``bc_*`` pins)
+   * - i + 9
+     - partition input register
+
+Inside a partition, with the pair in its input register at edge t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or access
+   * - t + 1
+     - quantizer operand (X, X + (3q + 2) >> 2, or 2X for DC) and sign. The
+       scale latch loads at the first pair's t + 1.
+   * - t + 2
+     - (A x S[8:0]) >> 9, a copy of A, S[17:9]
+   * - t + 3
+     - sign-magnitude level pair, the SRAM write data
+   * - t + 4
+     - SRAM write, run and 6-bit saturated levels, zero-run count, coded
+       flag
+   * - t + 5
+     - pair length (DC bits, both codes, end of block). The coded block
+       pattern shifts at each block's last pair.
+   * - t + 6
+     - bit total accumulator
+   * - t + 7
+     - ``bits_*`` output register
+   * - r + 1, r + 2, r + 3
+     - for ``rd_*`` in the input register at edge r: the SRAM samples
+       ``rd_base`` (then base + 1 and on), wrapper register, ``lvl_*``
+       output register
+
+From the last pair on, the macroblock's edges are these. The right column
+gives the plan's hop budget for comparison (its planned edges ran from 191
+to 224 in the same way).
+
+.. list-table::
    :header-rows: 1
 
    * - Step
+     - Edge
      - Hops
-     - Planned edge
+     - Planned hops
    * - West input register takes the last pair
-     - 0
      - 191
-   * - Reciprocal SRAM address
-     - 1
-     - 192
-   * - Reciprocal read, data registered at the macro pins
-     - 1
-     - 193
-   * - Weighting multiply
+     - 0
+     - 0
+   * - Reciprocal request register, SRAM control register, macro, wrapper
+       register
+     - 192 to 195
+     - 4
      - 2
-     - 195
-   * - Broadcast root, register bank beside the partition
+   * - Weighting, rounding and DC merge
+     - 196, 197
      - 2
-     - 197
+     - 2
+   * - Broadcast root, register beside the partition
+     - 198, 199
+     - 2
+     - 2
    * - Partition input register
+     - 200
      - 1
-     - 198
-   * - Quantizer (scale multiply, rounding, clip)
+     - 1
+   * - Quantizer
+     - 201 to 203
      - 3
-     - 201
-   * - Run, VLC length, bit total with end of block
      - 3
-     - 204
+   * - Run and levels, pair length, bit total
+     - 204 to 206
+     - 3
+     - 3
    * - ``bits_*`` output register, top receive register
+     - 207, 208
      - 2
-     - 206
-   * - Decision (eight projections, priority pick)
      - 2
-     - 208
-   * - Spare, held in the decision register
-     - 8
-     - 216
-   * - Select register at the top, receive register in the partition
-     - 2
-     - 218
-   * - Level buffer read, data registered at the macro pins
-     - 2
-     - 220
-   * - Lane select, ``lvl_*`` output register
+   * - Decision register
+     - 209
      - 1
+     - 2
+   * - Spare, held in the decision register, then the select root
+     - 210 to 216
+     - 7
+     - 8
+   * - Register beside the chosen partition, partition ``rd_*`` input
+       register
+     - 217, 218
+     - 2
+     - 2
+   * - Level buffer read, wrapper register
+     - 219, 220
+     - 2
+     - 2
+   * - ``lvl_*`` output register
      - 221
-   * - Top receive, east mux with header, output register
+     - 1
+     - 1
+   * - Level receive register (east select latched), east mux with header,
+       output register
+     - 222 to 224
      - 3
-     - 224
+     - 3
 
-From the select register on, the edge is that of the macroblock's first
-level pair. The partition's own figures in the interface specification
-agree with the table. The totals leave seven edges after the last pair
-reaches the partition input register (198 + 7 = 205), and the first level
-three edges after ``rd_valid`` reaches it (218 + 3 = 221).
+The path uses 26 hops against the plan's 25. The reciprocal request
+register is one extra hop, which isolates the table and the crossing from
+the west pins to the north-west SRAM. The SRAM control register at the
+macro is a register that the plan did not list, and the decision takes one
+hop instead of two. The select root, the other register the plan did not
+list, takes the decision at the last spare edge, 216.
+
+The rate controller and the complexity history run a slot timer from
+``mb_done``, which the framing register raises with the last pair at
+edge 192, and act on these edges of the macroblock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Rate controller
+     - Complexity history
+   * - 201
+     - VBV control, read the drain (word 2c + 1)
+     -
+   * - 202
+     - VBV control, read the fullness and target (word 2c)
+     - read the open picture's word
+   * - 204
+     - drain captured
+     -
+   * - 205, 206
+     - fullness less drain (low half, then high half) plus target
+     - close control at 205, write at 206
+   * - 207
+     - limit, while the partitions' ``bits_*`` output registers load
+     -
+   * - 208
+     - top receive registers beside each partition
+     -
+   * - 209
+     - decision register
+     -
+   * - 210
+     - write-back control, the macro writes at 211
+     - partial products
+   * - 211, 212
+     -
+     - totals, then update control, the macro writes at 213
+   * - 216
+     - select root
+     -
+
+The partition's own edges agree with the interface specification (section
+Partition ports). The totals leave seven edges after the last pair reaches
+the partition input register (200 + 7 = 207), and the first level three
+edges after ``rd_valid`` reaches it (218 + 3 = 221).
 
 Memory slots
 ------------
@@ -583,66 +828,71 @@ each taken macroblock started either at or before c - 192 or at or after
 c + 1. Dropped macroblocks own no slot, and whether a macroblock is dropped
 is known by its 192nd pair at edge s + 191, before its first slot.
 
-The VBV record of a macroblock that starts at edge s is accessed at fixed
-offsets:
+The VBV record of a macroblock that starts at edge s is accessed in three
+slots. The control edge loads the SRAM control register, and the macro acts
+one edge later:
 
-.. list-table:: Planned VBV slots. The RTL's offsets replace them.
+.. list-table::
    :header-rows: 1
 
    * - Access
-     - Planned edge
-   * - Read word 2c (fullness, target)
-     - s + 204
+     - Control edge
+     - Macro edge
    * - Read word 2c + 1 (drain)
-     - s + 205
-   * - Decision
-     - s + 207, s + 208
+     - s + 201
+     - s + 202
+   * - Read word 2c (fullness, target)
+     - s + 202
+     - s + 203
    * - Write back the fullness bytes of word 2c
      - s + 210
-
-Both words are registered by edge s + 206, when the totals arrive.
+     - s + 211
 
 A channel's write-back precedes its next read. The next taken macroblock of
-any channel starts at s' >= s + 192 and reads at s' + 204 >= s + 396, long
-after the write-back at s + 210. In general the proof needs only that the
-span from the first read to the write-back, 6 edges, is shorter than 192.
-The same figure shows that the slot spans of two macroblocks (7 edges each)
-never overlap, so a macroblock owns the single-port SRAM in its three slots
-without arbitration.
+any channel starts at s' >= s + 192 and reads from control edge
+s' + 201 >= s + 393, long after the write at s + 211. In general the proof
+needs only that the span from the first read to the write-back, 11 edges,
+is shorter than 192. The same figure shows that the slot spans of two
+macroblocks never overlap, so a macroblock owns the single-port SRAM in its
+three slots without arbitration.
 
-The east configuration queue writes where no macroblock can. For a TARGET,
-FULLNESS or DRAIN word taken at edge c, every earlier macroblock started at
-or before c - 192 and wrote back at or before c - 192 + 210 = c + 18. Every
-later macroblock started at or after c + 1 and reads at or after
-c + 1 + 204 = c + 205. A queue write in edges c + 19 to c + 204 therefore
-lands after every earlier write-back and before every later read, and no
-macroblock slot falls in that window of 186 edges. Any release rule that
-writes each word inside its own window is correct. Words arrive at most one
-an edge, so a queue of 19 words, served ahead of allocations, never
-overflows whatever firmware sends. A smaller queue needs a stated limit on
-VBV words sent back to back after a macroblock. In DR-3's case, a FULLNESS
-word at c = 192 after a macroblock that started at 0, the window starts at
-edge 211.
+The east configuration queue (eight words) writes where no macroblock can.
+It loads no SRAM control from the edge after ``mb_done`` (s + 193) through
+the write-back control edge (s + 210), so its first write after a
+macroblock reaches the macro at s + 212. A TARGET, FULLNESS or DRAIN word
+taken at edge c reaches the queue at c + 1 or later. Every earlier
+macroblock started at or before c - 192, so the word either waits out that
+macroblock's blocked span or arrives after it, and lands after its
+write-back. Every later macroblock starts at s' >= c + 1, and the queue is
+blocked again from s' + 193, before that macroblock's reads at s' + 201 and
+s' + 202. Queue writes therefore fall in the window from macro edge
+s + 212 to the next macroblock's reads, at least 181 edges long. In DR-3's
+case, a FULLNESS word at c = 192 after a macroblock that started at 0, the
+word is written at edge 212.
 
-Allocations write only the drain bytes of word 2c + 1, on any edge that no
-macroblock slot and no queue write owns. An allocation counts from the first
-decision whose record read follows its write. A macroblock's write-back
-touches word 2c only, so an allocation that lands between a macroblock's
-reads and its write-back is neither lost nor overwritten.
+Allocations write only the drain bytes of word 2c + 1. They go ahead of
+queued words, and only the macroblock's three VBV slots (control edges
+s + 201, s + 202 and s + 210) go ahead of them, so the core writes an
+allocation within three cycles of copying it, which it does on the edge it
+sees the request. An allocation counts from the first decision whose
+record read follows its write. A macroblock's write-back touches word 2c
+only, so an allocation that lands between a macroblock's reads and its
+write-back is neither lost nor overwritten.
 
-The complexity SRAM follows the same pattern after the decision. A taken
-macroblock reads its channel's open accumulator word (c x 8 + t x 2) at a
-fixed offset after edge s + 208 and writes it back at a later fixed offset.
-A macroblock with ``in_picture_start`` also writes the closed word
-(c x 8 + t x 2 + 1) and the new open word in its span. As long as that span
-is shorter than 192 edges, the argument above holds unchanged. The core side
-of the link reads a closed word for a message on any edge outside the
-macroblock spans, and a message slot turns pending only once its closed word
-is written, so the read always follows the write.
+The complexity SRAM follows the same pattern. A taken macroblock reads its
+channel's open word (c x 8 + t x 2) at control edge s + 202 and writes it
+back at s + 213. A macroblock with ``in_picture_start`` also closes the
+open picture into the closed word (c x 8 + t x 2 + 1), with the close
+control at s + 205 and the write at s + 206. That span of 12 edges is far
+shorter than 192, so the argument above holds unchanged. The core side of
+the link reads a closed word for a message on any edge outside the
+macroblock spans (message reads are blocked from s + 193 through s + 212),
+and a message slot turns pending only once its closed word is written, so
+the read always follows the write.
 
-In each level buffer a word is read about 208 edges after it was written
-(first pair written about edge 11, read at edge 219) and about 304 edges
-before it is written again (512 - 208). No cycle reads and writes one
+In each level buffer a word is read 206 edges after it was written (the
+first pair is written at edge 13 and read at edge 219) and at least 306
+edges before it is written again (512 - 206). No cycle reads and writes one
 address, which the two-port macro does not resolve. Assertions in the RTL
 check the slot ownership of the VBV SRAM and the absence of a read and a
 write to one level buffer address in one cycle.
@@ -668,8 +918,9 @@ Clocks, resets and modes
 
 No clock is generated, divided or selected inside the block. The core tree
 starts at the south pin and feeds the top's registers, the three top SRAMs
-(0.8 ns early) and the four partitions' ``clk_core`` pins. Each partition
-has its own tree, with its level buffers 0.8 ns early. The top delivers the
+(at least 0.8 ns early, each by its own buffer chain) and the four
+partitions' ``clk_core`` pins. Each partition has its own tree, with its
+level buffers at least 0.8 ns early in the same way. The top delivers the
 clock to each partition pin earlier by that tree's insertion delay, as the
 partition's timing views give it, so that registers on both sides of every
 partition port see the same mean arrival. Port registers stay on the
@@ -697,10 +948,11 @@ Clocks and resets). With ``rst_core_n`` changing just after edge k:
      - offers and accepts again once it sees the core out of reset
    * - ``rst_mux_n`` falls
      - clears its half of both crossings after it has seen the link reset
-     - in reset 6 to 8 ``clk_mux`` edges later
+     - drops ``mux_alloc_ready`` one ``clk_mux`` edge after the sampler
+       sees the pin low, in reset from the sixth ``clk_mux`` edge
    * - ``rst_mux_n`` rises
      - unchanged
-     - out of reset 3 to 4 ``clk_mux`` edges later
+     - out of reset at the third ``clk_mux`` edge
 
 Each pin is held low for at least 40 ``clk_core`` and 8 ``clk_mux`` cycles
 with both clocks running, and both are low at power-up.
@@ -708,9 +960,10 @@ with both clocks running, and both are low at power-up.
 The core enters reset late because the link must stop taking allocations
 first. The link sees ``rst_core_n`` fall within 3 ``clk_mux`` edges
 (111 ns). An allocation taken on the last of them reaches the core through
-the request synchronizer within 3 core edges (26 ns) and is written within
-12 core cycles (104 ns), 241 ns in all, while the core keeps running for at
-least 36 cycles (313 ns) after the fall. The allocation is therefore written
+the request synchronizer within 3 core edges (26 ns). The core copies it on
+the edge it sees the request and writes it within three more cycles
+(26 ns), 163 ns in all, while the core keeps running for at least 36 cycles
+(313 ns) after the fall. The allocation is therefore written
 before the core stops, and none is taken after.
 
 Each crossing is a four-phase handshake on synchronized request and
@@ -722,11 +975,35 @@ running domain is cleared on its own clock edge, with no asynchronous reset
 from the other domain reaching its flops. A message that was in flight when
 the link was reset goes back to its slot and is sent again.
 
-The core reset pin passes through ``qte_reset_sync`` and a delay at the
-top, and reaches the partitions as a timed, synchronously released signal
-on their ``rst_core_n`` pins, registered once more inside. All five regions
-therefore leave reset on the same edge. The link has its own
-``qte_reset_sync``.
+The core reset pin passes through ``qte_reset_sync`` and a 32-flop shift
+register at the top, which makes the timed reset. Distribution registers
+beside each region carry it to the local reset registers, the top's own
+and one inside each partition behind its ``rst_core_n`` pin. On release
+the timed reset follows the synchronizer by one edge. With the pin changing
+just after edge k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Pin falls
+     - Pin rises
+   * - Synchronizer output
+     - k + 2
+     - k + 2
+   * - Timed reset
+     - after the shift register
+     - k + 3
+   * - Distribution registers
+     - k + 36
+     - k + 4
+   * - Local registers, top and partitions
+     - k + 37
+     - k + 5
+
+All five regions therefore enter reset on edge k + 37 and leave it on edge
+k + 5, and the first pair is taken at edge k + 6. The link has its own
+``qte_reset_sync``, which samples ``rst_mux_n`` in ``clk_mux``.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1, both clocks run at 20 MHz and every flop is on a
@@ -779,42 +1056,76 @@ carries the straps there.
 Not yet measured
 ----------------
 
-Every figure above that is marked (est.) stands until it is measured as
-follows:
+The plan's estimates have been measured as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Planned
+     - Measured
      - Measured at
    * - Cells per partition and at the top
      - 16,500 and 13,000
-     - first synthesis, again after placement
+     - 9,107 and 13,444 at synthesis, 11,257 and 18,581 placed
+     - synthesis of the frozen RTL, whole sign-off of each level
    * - Partition utilization
      - 53% with a 1.29 mm2 core
-     - final partition, own script beside the sign-off figure
+     - 52.1% with a 0.94 mm2 core
+     - whole sign-off, and the project's layout check
    * - Die outline
      - 3,400 x 2,130 um
+     - 3,017.28 x 1,886.22 um
      - frozen at RTL freeze
-   * - SRAM clock advance and its hold slack
-     - 0.8 ns, +0.05 ns at the slow corner
-     - clock tree of each level, sign-off hold at both corners
-   * - Read path slack of the level buffers
-     - 1.85 ns
-     - sign-off setup at the slow corner
+   * - SRAM clock advance
+     - 0.8 ns
+     - 0.82 to 0.97 ns (partition), 0.86 to 0.95 ns (top)
+     - clock tree of each level
+   * - Hold, worst
+     - +0.05 ns at the slow corner (est.)
+     - +0.073 ns (partition) and +0.086 ns (top), both at the fast corner
+     - whole sign-off of each level
+   * - Setup, worst at the slow corner
+     - 1.85 ns on the level buffer read path
+     - +1.711 ns (partition), +1.492 ns (top)
+     - whole sign-off of each level
    * - Broadcast and bit-total wires
      - 0.5 ns for 1.7 mm
-     - flat timing of both levels
-   * - Latency edges and memory slots
-     - the tables above
-     - RTL, and ``FIGURE latency_cycles`` from the sustained workload
-   * - Throughput
-     - 192 cycles a macroblock
-     - ``FIGURE cycles_per_mb`` from the sustained workload
+     - passed at the slow and fast corners. In ``func`` mode setup is
+       +1.385 ns (slow) and +3.248 ns (fast), hold +0.108 ns and
+       +0.072 ns.
+     - the project's flat timing check on the routed netlists
    * - Static IR drop
      - 1.5% per level
-     - sign-off of each level
-   * - Strap widths and pitches, pin order
+     - 0.041% (partition), 0.073% (top)
+     - whole sign-off of each level
+   * - Power
+     - not estimated
+     - 15.94 mW (partition), 89.7 mW (top, 66.96 mW of it in macros with
+       the partitions' own run power)
+     - whole sign-off of each level
+   * - Clock skew
+     - not estimated
+     - 0.108 ns (partition), 0.339 ns (top, port skew 0.124 ns)
+     - whole sign-off of each level
+   * - Strap widths and pitches
      - not yet chosen
+     - Metal5 straps 1 um wide every eight rows in the partition
      - layout scripts
+
+The whole sign-off runs found no DRC violation at either level and a
+clean LVS, and the router left no violation. The top's own clock latency
+is 2.45 ns.
+
+These are still not measured:
+
+* The latency and throughput figures that the sustained workload prints
+  (``FIGURE latency_cycles`` and ``FIGURE cycles_per_mb``) are not in the
+  run records. The schedule above is read from the RTL.
+* The partition's timing views and the flow's parasitics rest on one
+  extraction with the kit's nominal rules, for every corner.
+* No decap cells are placed, and metal density is not checked.
+* The read path slack of the level buffers is not reported on its own.
+  The partition's worst setup path of all is +1.711 ns.
+* No pin order file is written for the neighbours (see the integration
+  notes, section Hand-off views).
