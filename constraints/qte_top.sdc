@@ -65,6 +65,12 @@ set_input_delay {*}$core_arrival -max [expr {0.5 * $core_period}] $core_scan_in
 set_input_delay {*}$core_arrival -min 0.0 $core_scan_in
 set_output_delay {*}$core_arrival -max [expr {0.5 * $core_period}] $core_scan_out
 set_output_delay {*}$core_arrival -min 0.0 $core_scan_out
+# In functional mode nothing samples the chains' outputs, so their setup
+# is timed in shift only. Four of them come straight from the partitions'
+# last flops, whose paths would otherwise take a budget that no capture uses.
+if {!$scan_state} {
+    set_false_path -setup -to [concat $core_scan_out [get_ports {scan_out[20]}]]
+}
 set_input_delay {*}$link_arrival -max [expr {0.5 * $link_period}] [get_ports {scan_in[20]}]
 set_input_delay {*}$link_arrival -min 0.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$link_arrival -max [expr {0.5 * $link_period}] [get_ports {scan_out[20]}]

@@ -1,48 +1,94 @@
-# Layout stages of both levels, through placement
+# Layout stages of both levels, from the floorplan to GDS and the
+# partition's views
+# Each stage writes STAGE.odb and STAGE.def and is redone only when the
+# digest of its inputs changes: the previous stage's database, its scripts,
+# constraints and settings, and the tool versions.
 
 PICTURE ?= openroad
-CELL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CELL_DIR ?= $(PLATFORM_DIR)
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_THREADS ?= 8
 BUILD ?= build
+PARTITION_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 layout_env = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
 	SDC=constraints/$(1).func.sdc BLOCK_DIR=$(BUILD) THREADS=$(LAYOUT_THREADS) \
 	CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
-trial_scripts = flow/setup.tcl flow/outline.tcl flow/trial/settings.tcl
-top_scripts = flow/setup.tcl flow/outline.tcl flow/top/settings.tcl
+# Settings and constraints that every stage of a level reads
+common_qte_trial := flow/setup.tcl flow/outline.tcl flow/trial/settings.tcl \
+	constraints/qte_trial.sdc constraints/qte_trial.func.sdc
+common_qte_top := flow/setup.tcl flow/outline.tcl flow/top/settings.tcl \
+	constraints/qte_top.sdc constraints/qte_top.func.sdc
+# The router's command with the layout's thread count
+layout_run = $(foreach THREADS,$(LAYOUT_THREADS),$(ROUTER_RUN))
+
+partition_lef := $(BUILD)/qte_trial/qte_trial.lef
+partition_libs := $(foreach corner,$(PARTITION_CORNERS),$(BUILD)/qte_trial/qte_trial_$(corner).lib)
+
+# $(call layout_stage,LEVEL,STAGE,INPUTS,SCRIPT) runs SCRIPT in the router
+# when the digest of INPUTS, the script and the level's settings changes.
+define layout_stage
+$(BUILD)/$(1)/$(2).digest: $(3) FORCE
+	$$(call digest,$(3) $(4) $$(common_$(1)),$$(TOOL_VERSIONS) $$(LAYOUT_THREADS) $$(CELL_DIR) $$(SRAM_DIR))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).digest
+	$$(call layout_env,$(1)) $$(layout_run) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
 
 # Partition
-$(BUILD)/qte_trial/floorplan.odb: $(BUILD)/qte_trial/synth.v $(trial_scripts) \
-		flow/trial/floorplan.tcl flow/trial/pdn.tcl flow/scan_swap.tcl
-	$(call layout_env,qte_trial) $(ROUTER) -exit flow/trial/floorplan.tcl > $(BUILD)/qte_trial/floorplan.log 2>&1
+$(eval $(call layout_stage,qte_trial,floorplan,$(BUILD)/qte_trial/synth.v flow/trial/pdn.tcl flow/scan_swap.tcl,flow/trial/floorplan.tcl))
+$(eval $(call layout_stage,qte_trial,place,$(BUILD)/qte_trial/floorplan.odb flow/scan_stitch.tcl,flow/place.tcl))
+$(eval $(call layout_stage,qte_trial,cts,$(BUILD)/qte_trial/place.odb,flow/cts.tcl))
+$(eval $(call layout_stage,qte_trial,groute,$(BUILD)/qte_trial/cts.odb,flow/groute.tcl))
+$(eval $(call layout_stage,qte_trial,route,$(BUILD)/qte_trial/groute.odb,flow/route.tcl))
+$(eval $(call layout_stage,qte_trial,final,$(BUILD)/qte_trial/route.odb,flow/final.tcl))
 
-$(BUILD)/qte_trial/place.odb: $(BUILD)/qte_trial/floorplan.odb constraints/qte_trial.func.sdc \
-		constraints/qte_trial.sdc flow/place.tcl flow/scan_stitch.tcl
-	$(call layout_env,qte_trial) $(ROUTER) -exit flow/place.tcl > $(BUILD)/qte_trial/place.log 2>&1
+# Partition views for the top: abstract, and one timing view a corner,
+# each written in a session of its own
+$(BUILD)/qte_trial/views.digest: $(BUILD)/qte_trial/final.odb FORCE
+	$(call digest,$(BUILD)/qte_trial/final.odb $(BUILD)/qte_trial/final.spef flow/abstract.tcl \
+		flow/timing_view.tcl $(common_qte_trial),$(TOOL_VERSIONS) $(PARTITION_CORNERS))
 
-$(BUILD)/qte_trial/qte_trial.lef: $(BUILD)/qte_trial/place.odb flow/abstract.tcl
-	$(call layout_env,qte_trial) $(ROUTER) -exit flow/abstract.tcl > $(BUILD)/qte_trial/abstract.log 2>&1
+$(partition_lef) $(partition_libs) &: $(BUILD)/qte_trial/views.digest
+	$(call layout_env,qte_trial) $(layout_run) flow/abstract.tcl \
+		> $(BUILD)/qte_trial/abstract.log 2>&1
+	for corner in $(PARTITION_CORNERS); do \
+		$(call layout_env,qte_trial) CORNERS=$$corner $(layout_run) \
+			flow/timing_view.tcl > $(BUILD)/qte_trial/view_$$corner.log 2>&1 || exit 1; \
+	done
 
-# Top
-$(BUILD)/qte_top/floorplan.odb: $(BUILD)/qte_top/synth.v $(BUILD)/qte_trial/qte_trial.lef $(top_scripts) \
-		flow/top/floorplan.tcl flow/top/pdn.tcl flow/scan_swap.tcl
-	$(call layout_env,qte_top) $(ROUTER) -exit flow/top/floorplan.tcl > $(BUILD)/qte_top/floorplan.log 2>&1
+# Top, on the partition's views
+$(eval $(call layout_stage,qte_top,floorplan,$(BUILD)/qte_top/synth.v $(partition_lef) flow/top/pdn.tcl flow/scan_swap.tcl,flow/top/floorplan.tcl))
+$(eval $(call layout_stage,qte_top,place,$(BUILD)/qte_top/floorplan.odb $(partition_libs) flow/scan_stitch.tcl,flow/place.tcl))
+$(eval $(call layout_stage,qte_top,cts,$(BUILD)/qte_top/place.odb,flow/cts.tcl))
+$(eval $(call layout_stage,qte_top,groute,$(BUILD)/qte_top/cts.odb,flow/groute.tcl))
+$(eval $(call layout_stage,qte_top,route,$(BUILD)/qte_top/groute.odb,flow/route.tcl))
+$(eval $(call layout_stage,qte_top,final,$(BUILD)/qte_top/route.odb $(BUILD)/qte_trial/final.gds,flow/final.tcl))
 
-$(BUILD)/qte_top/place.odb: $(BUILD)/qte_top/floorplan.odb constraints/qte_top.func.sdc \
-		constraints/qte_top.sdc flow/place.tcl flow/scan_stitch.tcl
-	$(call layout_env,qte_top) $(ROUTER) -exit flow/place.tcl > $(BUILD)/qte_top/place.log 2>&1
+# The placement stage writes its netlist, and the final stage the GDS,
+# netlist and parasitics, beside their databases.
+$(BUILD)/%/place.v: $(BUILD)/%/place.odb
+	@test -f $@
+
+$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
 
 # Pictures and checks
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
-	$(call layout_env,$*) QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	$(call layout_env,$*) STAGE=place QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
+	$(call layout_env,$*) STAGE=final QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 layout-check-%: $(BUILD)/%/place.odb flow/checks/layout_check.tcl
 	$(call layout_env,$*) $(ROUTER) -exit flow/checks/layout_check.tcl
 
-.PHONY: place-trial place-top layout-checks
-place-trial: $(BUILD)/qte_trial/place.odb $(BUILD)/qte_trial/qte_trial.lef $(BUILD)/qte_trial/place.png
+.PHONY: place-trial place-top layout-trial layout-top layout-checks
+place-trial: $(BUILD)/qte_trial/place.odb $(BUILD)/qte_trial/place.png
 place-top: $(BUILD)/qte_top/place.odb $(BUILD)/qte_top/place.png
+layout-trial: $(BUILD)/qte_trial/final.odb $(partition_lef) $(partition_libs) $(BUILD)/qte_trial/final.png
+layout-top: $(BUILD)/qte_top/final.odb $(BUILD)/qte_top/final.png
 layout-checks: layout-check-qte_trial layout-check-qte_top

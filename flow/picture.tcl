@@ -1,4 +1,4 @@
-# Placement picture of one level, drawn from its DEF
+# Picture of one level at a stage, drawn from its DEF
 
 set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(LEVEL)
@@ -13,12 +13,17 @@ foreach macro $macros {
 foreach block $blocks {
     read_lef $::env(BLOCK_DIR)/$block/$block.lef
 }
-read_def $out_dir/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $out_dir/$stage.def
 
-# About 1,000 pixels across, without the supply grid and the signal nets
+# About 1,000 pixels across. The placement is drawn without wires, the
+# final layout with its signal and clock wires, and both without the supply
+# grid and the fill cells.
 set die [[ord::get_db_block] getDieArea]
 set width [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set wires [expr {$stage eq "final" ? "true" : "false"}]
 save_image -resolution [expr {$width / 1000.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    $out_dir/place.png
+    -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $out_dir/$stage.png

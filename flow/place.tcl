@@ -13,17 +13,21 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # First placement, then chains by location
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 source [file join $flow_dir scan_stitch.tcl]
+
+# A buffer at every port that switches, the chains' outputs included
+buffer_ports
 
 # The chains and scan_en come in before the final spread, so that their
 # buffers and the placer see them.
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven {*}$place_options -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
 write_stage place
+write_verilog $out_dir/place.v
 
 # Results at the slow corner
 estimate_parasitics -placement

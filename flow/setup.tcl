@@ -8,23 +8,43 @@ source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 
 set cell_dir $::env(CELL_DIR)
 set sram_dir $::env(SRAM_DIR)
-set corner slow_1p08V_125C
 
-# Slow corner views
-read_liberty $cell_dir/lib/sg13g2_stdcell_$corner.lib
-foreach macro $macros {
-    read_liberty $sram_dir/lib/${macro}_$corner.lib
+# Corners
+# Stages repair at the slow and the fast corner. A timing view is written
+# with its own corner alone, because several corners in one session give
+# every view the slow corner's delays.
+set corner_files {
+    slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C}
+    typ_1p20V_25C   {typ_1p20V_25C typ_1p20V_25C}
+    fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corners {slow_1p08V_125C fast_1p32V_m40C}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach view $corners {
+    lassign [dict get $corner_files $view] cell_suffix sram_suffix
+    set scope [expr {[llength $corners] > 1 ? [list -corner $view] : {}}]
+    read_liberty {*}$scope $cell_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+    foreach macro $macros {
+        read_liberty {*}$scope $sram_dir/lib/${macro}_$sram_suffix.lib
+    }
+    # Hardened blocks come in as their own timing views.
+    foreach block $blocks {
+        read_liberty {*}$scope $::env(BLOCK_DIR)/$block/${block}_$view.lib
+    }
 }
 read_lef $cell_dir/lef/sg13g2_tech.lef
 read_lef $cell_dir/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $sram_dir/lef/$macro.lef
 }
-
-# Hardened blocks come in as their own abstract and timing view.
 foreach block $blocks {
     read_lef $::env(BLOCK_DIR)/$block/$block.lef
-    read_liberty $::env(BLOCK_DIR)/$block/${block}_$corner.lib
 }
 
 set_thread_count $::env(THREADS)
@@ -53,6 +73,23 @@ proc dbu {um} {
 
 proc snap {value step} {
     return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
+}
+
+# Slack at each corner, limits and the worst paths
+proc report_results {} {
+    report_design_area
+    report_clock_skew
+    foreach side {max min} {
+        report_worst_slack -$side
+        report_tns -$side
+    }
+    foreach view $::corners {
+        puts "corner $view"
+        report_checks -path_delay min_max -scene $view -format end -group_path_count 3
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_checks -path_delay max -fields {capacitance slew fanout} -digits 3
+    report_checks -path_delay min -fields {capacitance slew fanout} -digits 3
 }
 
 proc write_stage {name} {

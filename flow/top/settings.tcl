@@ -36,4 +36,30 @@ set scan_chains {
 }
 
 # Placement
-set place_density 0.55
+# The logic gathers in the strips beside the column, so the placer also
+# weighs routing demand there.
+set place_density 0.65
+set place_options {-routability_driven}
+
+# Clock tree
+# SRAM clock pins are reached 0.8 ns early, as in the partitions. The
+# partitions' clock pins are balanced by the tree builder against the clock
+# latency in their timing views.
+set early_clock_pins {
+    RM_IHPSG13_1P_256x32_c2_bm_bist {A_CLK}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {A_CLK}
+}
+set clock_advance 0.8
+set cluster_size 8
+set skew_limit 0.15
+
+# Repair
+set hold_margin 0.1
+
+# Global routing
+# The top's wires are long and few, and run only in the strips and
+# channels, so less capacity is kept back than in the partition.
+set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4-TopMetal1 0.05}
+
+# Routing time, in seconds
+set route_time_limit 3600

@@ -37,3 +37,27 @@ set scan_chains {
 
 # Placement
 set place_density 0.60
+set place_options {}
+
+# Clock tree
+# Every SRAM clock pin is reached 0.8 ns ahead of the registers' mean
+# arrival, for the hold of the SRAM inputs and the margin of its read path.
+set early_clock_pins {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK}
+}
+set clock_advance 0.8
+set cluster_size 8
+set skew_limit 0.15
+
+# Repair
+# SRAM inputs need this much hold in hand, because their hold grows with
+# the slew at the clock pin.
+set hold_margin 0.1
+
+# Global routing
+# Crowded Metal2 slows detailed routing most, so global routing leaves it
+# the most room.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+
+# Routing time, in seconds
+set route_time_limit 2400
