@@ -36,6 +36,7 @@ endef
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 include checks/checks.mk
 
 # Synthesis
@@ -87,17 +88,21 @@ early-qte_trial: $(EARLY_qte_trial)
 	signoff run signoff/qte_trial.toml --early $< --out $(BUILD)/signoff/qte_trial.early
 
 early-qte_top: $(EARLY_qte_top)
-	signoff run signoff/qte_top.toml --early $< --out $(BUILD)/signoff/qte_top.early
+	signoff run signoff/qte_top.toml --early $< $(EARLY_FLAGS_qte_top) --out $(BUILD)/signoff/qte_top.early
+
+# Partition views from its placement, for the top's early checks in CI
+placed-views: $(BUILD)/qte_trial/place.odb flow/placed_views.tcl
+	rm -rf $(BUILD)/qte_trial/placed_views
+	for corner in $(PARTITION_CORNERS); do \
+		$(call layout_env,qte_trial) CORNERS=$$corner $(layout_run) flow/placed_views.tcl \
+			> $(BUILD)/qte_trial/placed_view_$$corner.log 2>&1 || exit 1; \
+	done
 
 early: $(addprefix early-,$(LEVELS))
 
-# A placed level must be legal, fully supplied and fully constrained; the
-# same step writes its netlist
+# A placed level must be legal, fully supplied and fully constrained
 placed-sanity-%: $(BUILD)/%/place.odb flow/checks/placed_sanity.tcl
 	$(call layout_env,$*) $(ROUTER) -exit flow/checks/placed_sanity.tcl
-
-$(BUILD)/qte_trial/place.v: $(BUILD)/qte_trial/place.odb flow/checks/placed_sanity.tcl
-	$(MAKE) placed-sanity-qte_trial
 
 # Checks of every landing
 ci:
@@ -123,6 +128,6 @@ signoff-qte_top: signoff-qte_trial $(FINAL_DEF_qte_top)
 # make fragments
 OWN_CHECKS ?= checks
 
-signoff: synth ref layout equiv signoff-qte_trial signoff-qte_top $(OWN_CHECKS)
+signoff: synth ref layout handoff equiv signoff-qte_trial signoff-qte_top $(OWN_CHECKS)
 
 all: signoff
