@@ -38,7 +38,9 @@ step equivalence make equiv
 
 # Constraints of both levels before routing
 step early-trial make early-qte_trial EARLY_qte_trial="$build/qte_trial/place.def"
-step early-top make early-qte_top
+step placed-views make placed-views
+step early-top make early-qte_top \
+    EARLY_FLAGS_qte_top="-D partition_views=$build/qte_trial/placed_views"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,6 +2,9 @@
 include = "signoff/qte_top.limits.toml"
 design = "designs/qte_top.json"
 
+[vars]
+partition_views = "build/qte_trial"
+
 [files]
 synth = "build/qte_top/synth.v"
 def = "build/qte_top/final.def"
@@ -17,11 +20,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The partition's views come from its routed database; CI's early checks
+# point them at views of the placed partition instead.
 [[macro]]
 name = "qte_trial"
-lef = "build/qte_trial/qte_trial.lef"
+lef = "$partition_views/qte_trial.lef"
 gds = "build/qte_trial/final.gds"
-lib = { slow = "build/qte_trial/qte_trial_slow_1p08V_125C.lib", typical = "build/qte_trial/qte_trial_typ_1p20V_25C.lib", fast = "build/qte_trial/qte_trial_fast_1p32V_m40C.lib" }
+lib = { slow = "$partition_views/qte_trial_slow_1p08V_125C.lib", typical = "$partition_views/qte_trial_typ_1p20V_25C.lib", fast = "$partition_views/qte_trial_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
 # Stop on what the placed level must never carry forward
 # Fails on an illegal macro or cell placement, a supply pin without a net,
 # a supply net that check_power_grid rejects, or an endpoint that the SDC
-# leaves untimed. Writes the placed netlist for the equivalence check.
+# leaves untimed.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
 
@@ -66,8 +66,6 @@ foreach net {VDD VSS} {
 # check_setup gives 1 when it finds nothing.
 set setup_clean [check_setup -verbose]
 verdict constrained $setup_clean [expr {$setup_clean ? "check_setup clean" : "check_setup lists the items above"}]
-
-write_verilog $out_dir/place.v
 
 if {$failures} {
     puts "placed sanity of $level: $failures failed"
