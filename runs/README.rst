@@ -1,0 +1,128 @@
+Runs
+====
+
+One row for each run that decided something, in the order they ran. Slack
+is at the slow corner (1.08 V, 125 C) for setup and at the fast corner for
+hold, with 5% derates, unless the stage says otherwise. Cells are standard
+cells of that level alone, without fill. Each run's record is linked in the
+first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow (tracks)
+     - DRC count
+     - Area (um2)
+     - Cells
+   * - `first synthesis`_
+     - qte_trial
+     - synthesis (RTL of 5c4a8cf)
+     - -0.650
+     - -14.50
+     - not timed
+     - not routed
+     - not routed
+     - 448,574
+     - 9,109
+   * - `first synthesis`_
+     - qte_top
+     - synthesis, earlier top RTL
+     - -0.739
+     - -15.79
+     - not timed
+     - not routed
+     - not routed
+     - 512,844
+     - 13,999
+   * - `first synthesis`_
+     - sky130 reference, flat
+     - synthesis, earlier top RTL
+     - -4.610
+     - -1,407
+     - not timed
+     - not routed
+     - not routed
+     - 3,672,226
+     - 42,666
+   * - `first placement`_
+     - qte_trial
+     - global placement, ideal clocks (RTL of 93d56af)
+     - 0.00 (worst slack +1.08)
+     - 0.00
+     - not timed
+     - 465 at first routes, 0 at the end
+     - not routed
+     - 482,345 (cells and macros)
+     - 9,109 before repair
+   * - `first placement`_
+     - qte_top
+     - global placement, ideal clocks
+     - -0.26 (``scan_out[15]``)
+     - -0.28
+     - not timed
+     - 1 at the end of the estimate
+     - not routed
+     - 4,445,836 (cells and macros)
+     - 13,440 before repair
+   * - `partition to GDS`_
+     - qte_trial
+     - GDS, partial sign-off 3
+     - +1.711
+     - 0
+     - +0.084
+     - 0
+     - 0 router violations
+     - 190,314 cells
+     - 11,257
+   * - `top to GDS`_
+     - qte_top
+     - GDS, partial sign-off
+     - +1.492
+     - 0
+     - +0.088
+     - 4 (cleared by detailed route)
+     - 0 router violations
+     - 366,028 cells
+     - 18,581
+   * - `sign-off`_
+     - qte_trial
+     - whole sign-off with ``--record`` (RTL of 5e4f68e)
+     - SIGNOFF_TRIAL_WNS
+     - 0
+     - SIGNOFF_TRIAL_HOLD
+     - 0
+     - SIGNOFF_TRIAL_DRC
+     - 190,314 cells
+     - 11,257
+   * - `sign-off`_
+     - qte_top
+     - whole sign-off with ``--record``
+     - SIGNOFF_TOP_WNS
+     - 0
+     - SIGNOFF_TOP_HOLD
+     - 4 (cleared by detailed route)
+     - SIGNOFF_TOP_DRC
+     - 366,028 cells
+     - 18,581
+
+Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
+(1,526 registers), 13,444 for the top's own logic (3,628 registers) and
+41,233 for the flat sky130 reference (9,739 registers), as the sign-off
+runs' size check and the reference build record.
+
+.. _first synthesis: 2026-12-21-synth.rst
+.. _first placement: 2026-12-21-place.rst
+.. _partition to GDS: 2026-12-21-qte_trial-route.rst
+.. _top to GDS: 2026-12-21-qte_top-route.rst
+.. _sign-off: 2026-12-21-signoff.rst
+
+Layout pictures of the last routed databases are in ``2026-12-21-layout/``,
+and short excerpts of the sign-off reports in ``2026-12-21-signoff/``.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures that sign-off's record check compares later runs with.
