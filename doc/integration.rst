@@ -126,10 +126,9 @@ Every top port is registered at its edge. The views assume that each input
 is driven by an ``sg13g2_buf_4`` and that each output drives 10 fF on the
 west and east edges and 20 fF on the north edge and the scan pins. A
 neighbour with a heavier load or a weaker driver must be timed from the
-Liberty views, not from these figures. The layout scripts place the pins
-within the stretches above but write no separate pin order file yet, so
-the transform block and the VLC packer take the order of the west and east
-pins from the block's DEF.
+Liberty views, not from these figures. The pin order files of the hand-off
+(below) give the transform block and the VLC packer the order of the west
+and east pins.
 
 The block takes its supply from the chip grid on TopMetal2, which must
 cover the block's TopMetal2 supply straps. Inside the block the static IR
@@ -142,49 +141,52 @@ chip grid.
 Hand-off views
 --------------
 
-``make layout`` builds these views from a clean checkout, partition first,
-and ``make ref`` the sky130 netlist. Each file is written beside the
-database of its level under ``build/qte_top`` or ``build/qte_trial``.
+``make handoff`` builds the hand-off views from the routed databases (``make
+layout``, partition first) and collects them in ``build/handoff``, with the
+sky130 reference netlist from ``make ref``. ``make signoff`` builds them
+too.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files
+     - Files in ``build/handoff``
      - Content
    * - GDS
-     - ``qte_top/final.gds``
-     - the whole block, with the cells', the SRAMs' and the partition's
-       own layouts merged
-   * - DEF
-     - ``qte_top/final.def``, ``qte_trial/final.def``
-     - routed layout of each level, pin positions included
+     - ``qte_top.gds``
+     - the whole block, with the cells', the SRAMs' and the partitions'
+       layouts merged
    * - LEF
-     - ``qte_trial/qte_trial.lef``
-     - abstract of the partition, for the top. An abstract of ``qte_top``
-       is not built yet.
+     - ``qte_top.lef``, ``qte_trial.lef``
+     - abstracts of the block and of the partition. Every layer that the
+       block uses is blocked over it, TopMetal2 included apart from the
+       block's supply straps, which are its supply pins.
    * - Liberty
-     - ``qte_trial/qte_trial_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``,
-       ``_fast_1p32V_m40C``
-     - timing view of the routed partition at each corner: slow (1.08 V,
-       125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). A timing
-       view of ``qte_top`` is not built yet.
+     - ``qte_top_<corner>.lib``, ``qte_trial_<corner>.lib`` for
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+     - timing views of the routed levels in the ``func`` mode, each written
+       with its corner alone. The clock arcs include the block's clock tree,
+       so the views are timed with propagated clocks. ``scan_en`` and
+       ``scan_mode`` have no arcs, and no ``shift`` view is written.
    * - Netlist
-     - ``final.v`` of each level, ``build/ref_sky130/synth.v``
+     - ``qte_top.v``, ``qte_trial.v``, ``qte_top_sky130.v``
      - the IHP gate-level netlists from the layout, and the sky130
        reference netlist built from the same RTL
    * - SPEF
-     - ``final.spef`` of each level
+     - ``qte_top.spef``, ``qte_trial.spef``
      - parasitics from one extraction with the kit's nominal rules, used
        for every corner. Sign-off extracts each corner on its own.
    * - SDC
-     - ``constraints/qte_top.sdc`` with ``qte_top.func.sdc`` and
-       ``qte_top.shift.sdc``
-     - constraints of the ``func`` and ``shift`` modes, kept in the
-       repository rather than built
+     - ``qte_top.sdc``, ``qte_top.func.sdc``, ``qte_top.shift.sdc`` and the
+       partition's three files
+     - constraints of the ``func`` and ``shift`` modes. They source the
+       sign-off command's port budget helper (``/opt/signoff/sdc.tcl``),
+       which the chip's own timing must provide or replace.
    * - Pin order
-     - none
-     - not written yet. The DEF holds every pin position.
+     - ``qte_top_pins_west.txt``, ``_east``, ``_north``, ``_south``
+     - every pin of an edge with its layer and centre, in order along the
+       edge (west and east from the south end, north and south from the
+       west end), read from the routed database
 
 Configuring a channel
 ---------------------
