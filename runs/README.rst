@@ -92,22 +92,22 @@ first column.
      - 18,581
    * - `sign-off`_
      - qte_trial
-     - whole sign-off with ``--record`` (RTL of 5e4f68e)
-     - SIGNOFF_TRIAL_WNS
+     - whole sign-off with ``--record`` (RTL of 5e4f68e), SIGNOFF PASS
+     - +1.711
      - 0
-     - SIGNOFF_TRIAL_HOLD
+     - +0.073
      - 0
-     - SIGNOFF_TRIAL_DRC
+     - 0
      - 190,314 cells
      - 11,257
    * - `sign-off`_
      - qte_top
-     - whole sign-off with ``--record``
-     - SIGNOFF_TOP_WNS
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +1.492
      - 0
-     - SIGNOFF_TOP_HOLD
+     - +0.086
      - 4 (cleared by detailed route)
-     - SIGNOFF_TOP_DRC
+     - 0
      - 366,028 cells
      - 18,581
 
