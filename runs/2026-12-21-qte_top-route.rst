@@ -145,8 +145,9 @@ Results
      - 0.88 mV (0.07%)
 
 The top is timed there by the partition's timing views. Flat timing of both
-levels together (``make flat-timing``, both routed netlists with their own
-parasitics) gives +1.69 ns of setup and +0.09 ns of hold. The paths across
+levels together (a flow script of this run, since folded into the
+project's flat timing check, on both routed netlists with their own
+parasitics) gave +1.69 ns of setup and +0.09 ns of hold. The paths across
 the partitions' edges keep at least +2.21 ns of setup at the slow corner
 and +0.23 ns of hold at the fast corner.
 

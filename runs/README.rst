@@ -122,6 +122,10 @@ runs' size check and the reference build record.
 .. _top to GDS: 2026-12-21-qte_top-route.rst
 .. _sign-off: 2026-12-21-signoff.rst
 
+The project's own checks on the frozen design are in `project checks`_.
+
+.. _project checks: 2026-12-21-checks.rst
+
 Layout pictures of the last routed databases are in ``2026-12-21-layout/``,
 and short excerpts of the sign-off reports in ``2026-12-21-signoff/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
