@@ -111,7 +111,7 @@ Whole sign-off
 --------------
 
 The third whole run (``signoff run signoff/qte_trial.toml -j 8``) passed 26
-checks, every layout check among them. It failed gatesim, at the bench's
+checks, every layout check among them. It failed gatesim, at the RTL's
 assertion ``qte_rate.sv:332`` on the synthesized netlist as on the routed
 one, and mutants, with 12 of 20 control mutants caught (60%, at least 70).
 Both were taken up in the RTL and the bench, and the partition's netlist

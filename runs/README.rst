@@ -72,7 +72,7 @@ first column.
      - 13,440 before repair
    * - `partition to GDS`_
      - qte_trial
-     - GDS, partial sign-off 3
+     - GDS, partial sign-off 3 (flow of a048cc5)
      - +1.711
      - 0
      - +0.084
@@ -82,7 +82,7 @@ first column.
      - 11,257
    * - `top to GDS`_
      - qte_top
-     - GDS, partial sign-off
+     - GDS, partial sign-off (flow of a048cc5)
      - +1.492
      - 0
      - +0.088
@@ -92,7 +92,7 @@ first column.
      - 18,581
    * - `sign-off`_
      - qte_trial
-     - whole sign-off with ``--record`` (RTL of 5e4f68e), SIGNOFF PASS
+     - whole sign-off with ``--record``, SIGNOFF PASS (tree of a048cc5, RTL of 5e4f68e)
      - +1.711
      - 0
      - +0.073
@@ -102,7 +102,7 @@ first column.
      - 11,257
    * - `sign-off`_
      - qte_top
-     - whole sign-off with ``--record``, SIGNOFF PASS
+     - whole sign-off with ``--record``, SIGNOFF PASS (tree of 7d86e58)
      - +1.492
      - 0
      - +0.086
