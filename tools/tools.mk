@@ -11,6 +11,8 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(ROUTER) $(SIMULATOR) $(EQUI
 # For flow/layout.mk: a Tcl script run in the router, and the stock flow's
 # variables that point it at the router
 ROUTER_RUN = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
+# Procs that stand in the layout scripts for the router's own commands
+ROUTER_HOOKS := tools/router_hooks.tcl
 ROUTER_FLOW_VARS = OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(THREADS)
 
 IHP_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
