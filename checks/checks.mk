@@ -158,8 +158,11 @@ FLAT_NETLIST_qte_top ?= $(BUILD)/qte_top/final.v
 FLAT_NETLIST_qte_trial ?= $(BUILD)/qte_trial/final.v
 FLAT_SPEF_qte_top ?= $(BUILD)/qte_top/final.spef
 FLAT_SPEF_qte_trial ?= $(BUILD)/qte_trial/final.spef
-# Parasitics of one corner each, such as those that sign-off extracts, may be
-# named as FLAT_SPEF_<level>_<corner>.
+# Each corner reads its own parasitics, as the final stage writes them.
+FLAT_SPEF_qte_top_slow ?= $(BUILD)/qte_top/final_slow_1p08V_125C.spef
+FLAT_SPEF_qte_top_fast ?= $(BUILD)/qte_top/final_fast_1p32V_m40C.spef
+FLAT_SPEF_qte_trial_slow ?= $(BUILD)/qte_trial/final_slow_1p08V_125C.spef
+FLAT_SPEF_qte_trial_fast ?= $(BUILD)/qte_trial/final_fast_1p32V_m40C.spef
 FLAT_SPEF_VARIABLES = $(foreach level,qte_top qte_trial,$(foreach corner,slow fast, \
 	$(if $(filter qte_top,$(level)),TOP,PARTITION)_SPEF_$(corner)=$(FLAT_SPEF_$(level)_$(corner))))
 FLAT_TIMER ?= $(ROUTER_RUN)
@@ -171,7 +174,7 @@ flat_timing = mkdir -p $(1); status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		CORNER=$$corner MODE=$$mode TOP_NETLIST=$(strip $(2)) TOP_SPEF=$(strip $(3)) \
 		PARTITION_NETLIST=$(strip $(4)) PARTITION_SPEF=$(strip $(5)) $(FLAT_SPEF_VARIABLES) \
-		CLOCK_TREE_BUILT=$(strip $(6)) $(FLAT_TIMER) checks/flat_timing.tcl \
+		CLOCK_TREE_BUILT=$(strip $(6)) CELL_LIB_DIR=$(PLATFORM_DIR)/lib $(FLAT_TIMER) checks/flat_timing.tcl \
 		> $(1)/$$mode.$$corner.log 2>&1; \
 		grep -h '^FLAT [a-z]* [a-z]* setup' $(1)/$$mode.$$corner.log \
 		|| { echo "FLAT FAIL $$mode $$corner did not finish ($(1)/$$mode.$$corner.log)"; status=1; }; \
@@ -179,8 +182,8 @@ flat_timing = mkdir -p $(1); status=0; \
 	done; done; exit $$status
 
 check-flat-timing:
-	@$(call check_inputs,$(FLAT_NETLIST_qte_top) $(FLAT_SPEF_qte_top) \
-		$(FLAT_NETLIST_qte_trial) $(FLAT_SPEF_qte_trial))
+	@$(call check_inputs,$(FLAT_NETLIST_qte_top) $(FLAT_NETLIST_qte_trial) \
+		$(foreach level,qte_top qte_trial,$(foreach corner,$(FLAT_CORNERS),$(FLAT_SPEF_$(level)_$(corner)))))
 	@$(call flat_timing,$(CHECK_DIR)/flat,$(FLAT_NETLIST_qte_top),$(FLAT_SPEF_qte_top), \
 		$(FLAT_NETLIST_qte_trial),$(FLAT_SPEF_qte_trial),1)
 

@@ -2,13 +2,15 @@
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# The cells' Liberty is the flow platform's, as in layout and sign-off. The
+# kit's own copy is a later revision whose pin capacitances differ.
+set cell_lib_dir $::env(CELL_LIB_DIR)
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 # Cells and SRAMs of the corner
-read_liberty $cell_dir/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $cell_lib_dir/sg13g2_stdcell_$corner_name.lib
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
                RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
@@ -39,7 +41,7 @@ foreach instance $partitions {
     read_spef -path $instance [parasitics PARTITION $corner]
 }
 puts "flat: partitions [join $partitions {, }]"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # Constraints of the mode, with propagated clocks once the tree is built
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)

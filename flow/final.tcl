@@ -7,12 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_layers
 
-# Fill cells only: the kit's decap cells break Metal1 spacing (M1.b) once
-# wires are in.
+# Fill cells only, since the decap cells went in before routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"
 drt::check_drc -output_file $out_dir/final_drc.rpt
 
 # The database is written before extraction, which drops the router's
@@ -20,11 +19,15 @@ drt::check_drc -output_file $out_dir/final_drc.rpt
 write_stage final
 write_verilog $out_dir/final.v
 
-# Parasitics and timing
+# Parasitics of each corner, and timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+write_corner_spefs final
+read_corner_spefs final
 report_results
+foreach view $corners {
+    puts [format "corner %s: setup %.3f ns, hold %.3f ns" $view [corner_slack max $view] [corner_slack min $view]]
+}
 
 # GDS, with the cells', the SRAMs' and the partitions' own layouts
 set layouts [list $cell_dir/gds/sg13g2_stdcell.gds]
@@ -34,6 +37,5 @@ foreach macro $macros {
 foreach name $blocks {
     lappend layouts $::env(BLOCK_DIR)/$name/final.gds
 }
-write_gds -tech $::env(PLATFORM_DIR)/sg13g2.lyt -cells $layouts -blocks $blocks \
-    -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
-    $out_dir/final.gds
+write_layout_gds $out_dir/final.gds $::env(PLATFORM_DIR)/sg13g2.lyt $layouts $blocks \
+    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

@@ -14,12 +14,13 @@ PARTITION_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 layout_env = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
 	SDC=constraints/$(1).func.sdc BLOCK_DIR=$(BUILD) THREADS=$(LAYOUT_THREADS) \
-	CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+	CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ROUTER_HOOKS=$(ROUTER_HOOKS)
 
 # Settings and constraints that every stage of a level reads
-common_qte_trial := flow/setup.tcl flow/outline.tcl flow/trial/settings.tcl \
+common_qte_trial := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/trial/settings.tcl \
 	constraints/qte_trial.sdc constraints/qte_trial.func.sdc
-common_qte_top := flow/setup.tcl flow/outline.tcl flow/top/settings.tcl \
+common_qte_top := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/top/settings.tcl \
 	constraints/qte_top.sdc constraints/qte_top.func.sdc
 # The router's command with the layout's thread count
 layout_run = $(foreach THREADS,$(LAYOUT_THREADS),$(ROUTER_RUN))
@@ -49,7 +50,7 @@ $(eval $(call layout_stage,qte_trial,final,$(BUILD)/qte_trial/route.odb,flow/fin
 # Partition views for the top: abstract, and one timing view a corner,
 # each written in a session of its own
 $(BUILD)/qte_trial/views.digest: $(BUILD)/qte_trial/final.odb FORCE
-	$(call digest,$(BUILD)/qte_trial/final.odb $(BUILD)/qte_trial/final.spef flow/abstract.tcl \
+	$(call digest,$(BUILD)/qte_trial/final.odb $(BUILD)/qte_trial/final.spef $(wildcard flow/abstract*.tcl) \
 		flow/timing_view.tcl $(common_qte_trial),$(TOOL_VERSIONS) $(PARTITION_CORNERS))
 
 $(partition_lef) $(partition_libs) &: $(BUILD)/qte_trial/views.digest
@@ -74,6 +75,10 @@ $(BUILD)/%/place.v: $(BUILD)/%/place.odb
 	@test -f $@
 
 $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+$(BUILD)/%/final_slow_1p08V_125C.spef $(BUILD)/%/final_typ_1p20V_25C.spef \
+		$(BUILD)/%/final_fast_1p32V_m40C.spef: $(BUILD)/%/final.odb
 	@test -f $@
 
 # Pictures and checks

@@ -6,6 +6,9 @@ set out_dir $::env(OUT_DIR)
 source [file join $flow_dir outline.tcl]
 source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 
+# Procs for the router's own commands
+source $::env(ROUTER_HOOKS)
+
 set cell_dir $::env(CELL_DIR)
 set sram_dir $::env(SRAM_DIR)
 
@@ -57,10 +60,63 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Wire capacitance by corner
+# Sign-off extracts with the kit's rules once and takes the slow corner at
+# 1.12 times their capacitance and the fast corner at 0.88 times (its max
+# and min RC). Estimates and extracted parasitics here follow the same
+# spread, so repair sees the slow corner's wires heavy and the fast
+# corner's light.
+set capacitance_scale {
+    slow_1p08V_125C 1.12
+    typ_1p20V_25C   1.0
+    fast_1p32V_m40C 0.88
+}
+
 # Routing layers and wire values
+# The platform's values are nominal, so each loaded corner gets them again
+# with its own capacitance.
 proc set_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set rc_lines [split [read $rc_file] \n]
+    close $rc_file
+    foreach view $::corners {
+        set scale [dict get $::capacitance_scale $view]
+        set scope [expr {[llength $::corners] > 1 ? [list -corner $view] : {}}]
+        foreach line $rc_lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+                continue
+            }
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $scale}]$tail"
+            }
+            eval $line {*}$scope
+        }
+    }
+}
+
+# Parasitics of each corner from one extraction with the kit's rules,
+# written as NAME_CORNER.spef beside NAME.spef
+proc write_corner_spefs {name} {
+    set nominal_file [open $::out_dir/$name.spef]
+    set nominal [read $nominal_file]
+    close $nominal_file
+    if {[string first "*C_UNIT 1 PF" $nominal] < 0} {
+        error "$name.spef has no capacitance unit of 1 PF to scale"
+    }
+    dict for {view scale} $::capacitance_scale {
+        set spef_file [open $::out_dir/${name}_$view.spef w]
+        puts -nonewline $spef_file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+        close $spef_file
+    }
+}
+
+# Each loaded corner reads its own parasitics.
+proc read_corner_spefs {name} {
+    foreach view $::corners {
+        set scope [expr {[llength $::corners] > 1 ? [list -corner $view] : {}}]
+        read_spef {*}$scope $::out_dir/${name}_$view.spef
+    }
 }
 
 proc micron {dbu} {

@@ -3,12 +3,14 @@ include = "signoff/qte_top.limits.toml"
 design = "designs/qte_top.json"
 
 [vars]
+# Build folder of the layout under judgement
+build = "build"
 partition_views = "build/qte_trial"
 
 [files]
-synth = "build/qte_top/synth.v"
-def = "build/qte_top/final.def"
-gds = "build/qte_top/final.gds"
+synth = "$build/qte_top/synth.v"
+def = "$build/qte_top/final.def"
+gds = "$build/qte_top/final.gds"
 
 # Memories, at both levels, and the hardened partition
 [[macro]]
@@ -25,7 +27,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "qte_trial"
 lef = "$partition_views/qte_trial.lef"
-gds = "build/qte_trial/final.gds"
+gds = "$build/qte_trial/final.gds"
 lib = { slow = "$partition_views/qte_trial_slow_1p08V_125C.lib", typical = "$partition_views/qte_trial_typ_1p20V_25C.lib", fast = "$partition_views/qte_trial_fast_1p32V_m40C.lib" }
 
 [[mode]]

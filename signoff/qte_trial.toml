@@ -2,10 +2,14 @@
 include = "signoff/qte_trial.limits.toml"
 design = "designs/qte_trial.json"
 
+[vars]
+# Build folder of the layout under judgement
+build = "build"
+
 [files]
-synth = "build/qte_trial/synth.v"
-def = "build/qte_trial/final.def"
-gds = "build/qte_trial/final.gds"
+synth = "$build/qte_trial/synth.v"
+def = "$build/qte_trial/final.def"
+gds = "$build/qte_trial/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
