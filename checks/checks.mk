@@ -5,7 +5,8 @@ include tools/checks.mk
 # Every check reads what synthesis and layout left in the build folder and
 # never rebuilds it, so a missing input fails the check.
 CHECK_DIR := $(BUILD)/checks
-CHECK_TARGETS := check-rtl-identity check-xcheck check-scan check-ports check-flat-timing
+CHECK_TARGETS := check-rtl-identity check-xcheck check-scan check-ports check-flat-timing \
+	check-antenna
 .PHONY: checks check-force $(CHECK_TARGETS) check-flat-timing-placed
 
 checks: $(CHECK_TARGETS)
@@ -209,5 +210,32 @@ check-flat-timing-placed: $(CHECK_DIR)/placed/qte_trial.spef $(CHECK_DIR)/placed
 	@$(call flat_timing,$(CHECK_DIR)/flat_placed,$(CHECK_DIR)/placed/qte_top.v, \
 		$(CHECK_DIR)/placed/qte_top.spef,$(CHECK_DIR)/placed/qte_trial.v, \
 		$(CHECK_DIR)/placed/qte_trial.spef,0)
+
+.PHONY: check-antenna-selftest
+
+# Stricter antenna check of both levels' GDS
+# The deck is derived from the kit's at run time; a ratio under 220 against
+# the limit of 200 may stand (Metal), and under 22 against 20 (vias).
+ANTENNA_THREADS ?= 8
+ANTENNA_GDS_qte_trial ?= $(BUILD)/qte_trial/final.gds
+ANTENNA_GDS_qte_top ?= $(BUILD)/qte_top/final.gds
+
+check-antenna:
+	@$(call check_inputs,$(ANTENNA_GDS_qte_trial) $(ANTENNA_GDS_qte_top))
+	@status=0; for level in qte_trial qte_top; do \
+		gds=$(ANTENNA_GDS_qte_trial); test $$level = qte_trial || gds=$(ANTENNA_GDS_qte_top); \
+		$(PYTHON) checks/antenna_strict.py --gds $$gds --top $$level \
+			--out $(CHECK_DIR)/antenna --threads $(ANTENNA_THREADS) || status=1; \
+	done; exit $$status
+
+# The same check on a cell whose only diode joins on Metal2 must fail, where
+# the kit's own deck passes it.
+check-antenna-selftest:
+	@mkdir -p $(CHECK_DIR)/antenna_selftest
+	@$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(CHECK_DIR)/antenna_selftest/antenna_late_diode.gds
+	@if $(PYTHON) checks/antenna_strict.py --gds $(CHECK_DIR)/antenna_selftest/antenna_late_diode.gds \
+		--top antenna_late_diode --out $(CHECK_DIR)/antenna_selftest --threads 2; then \
+		echo "FAIL the stricter antenna check passed a diode that joins on Metal2"; exit 1; \
+	else echo "PASS the stricter antenna check flags a diode that joins on Metal2"; fi
 
 check-force:

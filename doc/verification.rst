@@ -137,9 +137,13 @@ depends on the seed.
      -
    * - ``+test=protocol +seed=9``
      - Stray pair, gap, configuration word and early start inside a
-       macroblock, predictors left by an interrupted intra macroblock,
-       unconfigured channels 4 and 13. Each bad word comes alone after a
-       CLEAR, so its own flag must show: reserved opcodes, weight 0, scale
+       macroblock, predictors left by an interrupted intra macroblock.
+       Heads of 1 to 64 pairs cut off by an early start, a gap of one to
+       four cycles or a NOP word, each just before a macroblock aimed at
+       candidate 0 or 1, so the first partition gets short bursts with idle
+       edges right before a macroblock that it must total. Unconfigured
+       channels 4 and 13. Each bad word comes alone after a CLEAR, so its
+       own flag must show: reserved opcodes, weight 0, scale
        code 0 on candidates 0 and 2 of a configured channel (whose old codes
        must stay), and PICTURE, SCALE, TARGET, FULLNESS and DRAIN to channels
        12 to 15. New codes for the even candidates only, written after the
@@ -283,6 +287,110 @@ Where the specification gives no outcome, the bench takes these readings:
   pointer are left open, so a reset follows them.
 * Read-outs start at least 192 edges apart.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all of the partition's RTL and 20 more in
+its control logic, and requires 26 and 14 of them to be caught. At a release
+only the bench named in the partition's design file counts, which is the
+top-level testbench with the partition as ``dut.u_trial0``. The partition
+testbench is an extra bench and does not count there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Benches
+     - All
+     - Control
+   * - Top-level testbench alone
+     - 28 of 30
+     - 14 of 20
+   * - Both testbenches
+     - 29 of 30
+     - 19 of 20
+
+The partition's control score by the top-level testbench alone is therefore
+exactly at the bar. No stimulus at the top's pins can raise it, because each
+survivor changes only traffic that the top never sends a partition, or the
+write pointer, which the top uses only to address the same buffer again.
+The table gives each survivor of the top-level testbench alone by its
+number in the draw, where 2 and 29 come from the draw over all logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Why the top-level testbench cannot see it
+     - Partition testbench
+   * - 2
+     - ``qte_lane.sv`` line 173
+     - A lane clock edge without a pair at the length stage adds 2 to the
+       total instead of 0
+     - Such an edge only falls inside a macroblock when the macroblock
+       pauses. The top drops a macroblock at its first gap, so a partition
+       never sees a pause.
+     - caught
+   * - 29
+     - ``qte_trial.sv`` line 171
+     - ``valid_v1`` loses its reset
+     - It clears on the first edge of the reset, from ``valid_q3``. Until
+       then the lane clocks are closed and ``lane_busy`` is held in reset,
+       so nothing that it drives can load.
+     - survives
+   * - 96
+     - ``qte_trial.sv`` line 147
+     - ``mb_active`` stays set after the last pair
+     - Pairs without ``bc_mb_start`` after a complete macroblock are counted
+       on towards a false one. The top drops and flags stray pairs at its
+       input, so a partition never receives one.
+     - caught
+   * - 97
+     - ``qte_trial.sv`` line 145
+     - ``pair_count`` and ``mb_active`` also load on idle edges
+     - A pause ends the macroblock. As for mutant 2, the top never pauses
+       one.
+     - caught
+   * - 103
+     - ``qte_trial.sv`` line 203
+     - The first three terms of ``lane_busy`` inverted
+     - The lane clocks run while idle, and stop in the first three edges of
+       a burst when the input register holds no pair. At the top such a
+       burst is always a head that is being dropped. The next macroblock's
+       first pair opens the clocks again, with its own pairs in step, and
+       the dropped pairs reach no total.
+     - caught
+   * - 105
+     - ``qte_trial.sv`` line 171
+     - ``valid_q3`` stuck at 1
+     - The write pointer advances on every edge, so ``bits_base`` differs,
+       and the lanes never stop their clocks. A macroblock has been read out
+       before its last pair leaves the east port, 415 edges after its first
+       pair came in, so even one write per edge cannot come round the
+       512-word ring first. The totals are taken before anything from the
+       idle edges reaches them and restart at the next first pair.
+     - caught
+   * - 108
+     - ``qte_trial.sv`` line 171
+     - ``valid_q1`` loses its reset
+     - As for mutant 29. It clears on the first edge of the reset, while
+       ``valid_q2`` and ``lane_busy``, which it drives, are held in reset.
+     - survives
+   * - 109
+     - ``qte_trial.sv`` line 203
+     - ``valid_q2`` left out of ``lane_busy``
+     - A lone pair between idle edges misses one lane clock edge. At the
+       top that pair belongs to a dropped head, as for mutant 103.
+     - caught
+
+The protocol run sends such heads right before macroblocks aimed at the
+first partition, so the top-level testbench does drive what mutants 103 and
+109 change, and no output of the top differs. Mutants 29 and 108 survive
+both benches, because with ``scan_mode`` low the partition's reset register
+asserts the reset just after an edge and holds it for at least one whole
+cycle.
+
 Project checks
 --------------
 
@@ -313,6 +421,10 @@ all five in a few minutes.
    * - ``check-flat-timing``
      - final netlists and SPEF of the top and the partition
      - no setup or hold violation in either mode at either corner
+   * - ``check-antenna``
+     - GDS of the partition and of the merged top
+     - no antenna ratio reaches 220 (metal) or 22 (vias) when a diode
+       counts only from the layer where it joins the net
 
 RTL identity pairs the IHP and sky130 file lists of the top entry by entry.
 Outside ``rtl/ihp`` and ``rtl/sky130`` both lists must name the same file,
@@ -364,9 +476,28 @@ Flat timing reads the final netlists of the top and the partition, the
 top's SPEF and the partition's SPEF once for each of the four instances
 (``read_spef -path``), and the top's constraints of each mode with the clocks
 propagated, in one session for each mode and corner. It reports the worst
-paths and fails on negative setup or hold slack. The flow's SPEF is one
-nominal extraction for both corners, and ``FLAT_SPEF_<level>_<corner>`` can
-name the per-corner parasitics that sign-off extracts instead.
+paths and fails on negative setup or hold slack. Each corner reads the
+parasitics that the final stage wrote for it (the kit's rules with the
+capacitance times 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off takes them), and the cells' Liberty is the flow platform's, which
+layout and sign-off read too. ``FLAT_SPEF_<level>_<corner>`` can name other
+parasitics.
+The stricter antenna check derives a copy of the kit's KLayout antenna deck
+at run time (``checks/antenna_strict.py``). The kit's deck marks a net as
+protected when a diode is anywhere on it, and then judges it against the
+ratio with a diode, so a gate whose diode joins only on a higher metal
+passes, although its lower metals charge it before the diode is
+connected. The copy clears that flag, judges every net against the ratio
+without a diode, and counts each layer's metal or vias only while no diode
+of more than 0.16 um2 is connected at that layer's stage of the stack. It
+runs on the GDS of the partition and of the merged top, where the nets
+cross the partitions' edges. A ratio under 220 against the limit of 200
+(22 against 20 for vias) may stand and is listed. ``make
+check-antenna-selftest`` builds a small GDS (``tests/cases/antenna_late_diode.py``)
+of an inverter with 100 um2 of Metal1 on its input and a diode that joins
+only through Via1 and Metal2. The kit's deck finds nothing there, and the
+stricter check fails it at a ratio of 274.
+
 ``check-flat-timing-placed`` runs the same script on the placed levels with
 parasitics estimated from placement and ideal clocks, which is a trial of
 the script only, since hold is not yet repaired there.
