@@ -1,12 +1,19 @@
 # Router commands of its own, behind the procs that the layout scripts call
 # flow/setup.tcl sources this file from ROUTER_HOOKS (tools.mk). Another
-# router needs only a file of its own with the same four procs.
+# router needs only a file of its own with the same five procs.
+
+# Hold repair up to the margin
+# By default the router also pads ends that already meet the margin, which
+# at the top put about 300 buffers on partition outputs with 0.34 ns in hand.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
 
 # Repair on extracted parasitics of routed wires, routing again after each
 # round, until hold has the margin and setup is met
 proc repair_on_routes {hold_margin time_limit} {
     repair_routed_timing -rounds 2 -hold_margin $hold_margin \
-        -route_args [list -droute_time_limit $time_limit]
+        -hold_args {-hold_missed_only} -route_args [list -droute_time_limit $time_limit]
 }
 
 # Opens, shorts and dangling wires of the routed nets, as a count
