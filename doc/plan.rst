@@ -1027,6 +1027,31 @@ per rail at each level. Each level is signed off against its own half, so
 a partition's figure holds wherever the top places it, and the top's
 figure includes the current that it carries to the partitions.
 
+Decap cells
+-----------
+
+Each level carries decap cells, placed in the free rows after detailed
+placement and before detailed routing, because the kit's decap cells break
+Metal1 spacing (M1.b) when they go in after the wires. The amount follows
+from the charge that each level switches in a cycle. The partition's
+whole sign-off measured 15.9 mW at 115 MHz on the workload, which at 1.2 V
+is a switched capacitance of 15.9 mW / (1.2 V)^2 / 115 MHz, about 96 pF a
+cycle. The top's own logic and SRAMs take the rest of the block's
+89.7 mW, about 26 mW or 157 pF a cycle. An ``sg13g2_decap_8`` gives
+35.5 fF at the typical corner (33.8 fF slow, 36.9 fF fast), as
+``checks/decap_capacitance.py`` measures
+in a small-signal simulation of the cell's transistors with the kit's
+models, and an ``sg13g2_decap_4`` gives half of that.
+
+The layout fills every free gap with decap cells and then keeps one in four
+along each row, which leaves three quarters of the free sites spread over
+every row for the buffers that repair on the routed wires adds near its
+loads, and for the fill cells after routing. In the layouts of the freeze
+outline that is about 8,300 cells (0.10 mm2) in a partition and 13,900
+(0.17 mm2) at the top, roughly 290 pF and 480 pF, three times the
+capacitance that each level switches in a cycle. The figures of the
+release run are in runs/.
+
 Layers and grid
 ---------------
 

@@ -61,5 +61,10 @@ set hold_margin 0.1
 # channels, so less capacity is kept back than in the partition.
 set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4-TopMetal1 0.05}
 
+# Decap cells
+# One decap of every four that the free rows take, about three times the
+# capacitance that the top's own logic switches in a cycle (the plan, section Decap cells)
+set decap_keep 4
+
 # Routing time, in seconds
 set route_time_limit 3600

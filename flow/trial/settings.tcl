@@ -59,5 +59,10 @@ set hold_margin 0.1
 # the most room.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 
+# Decap cells
+# One decap of every four that the free rows take, about three times the
+# capacitance that the partition switches in a cycle (the plan, section Decap cells)
+set decap_keep 4
+
 # Routing time, in seconds
 set route_time_limit 2400
