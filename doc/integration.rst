@@ -144,7 +144,10 @@ Hand-off views
 ``make handoff`` builds the hand-off views from the routed databases (``make
 layout``, partition first) and collects them in ``build/handoff``, with the
 sky130 reference netlist from ``make ref``. ``make signoff`` builds them
-too.
+too. A file that an earlier hand-off left in the folder and that the table
+no longer lists is removed. Views that depend on the corner come for
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, written
+``<corner>`` below.
 
 .. list-table::
    :header-rows: 1
@@ -158,35 +161,150 @@ too.
        layouts merged
    * - LEF
      - ``qte_top.lef``, ``qte_trial.lef``
-     - abstracts of the block and of the partition. Every layer that the
-       block uses is blocked over it, TopMetal2 included apart from the
-       block's supply straps, which are its supply pins.
+     - abstracts of the block and of the partition, with their pins, the
+       antenna figures of each signal pin and one obstruction on each layer
+       (see below)
    * - Liberty
-     - ``qte_top_<corner>.lib``, ``qte_trial_<corner>.lib`` for
-       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-     - timing views of the routed levels in the ``func`` mode, each written
-       with its corner alone. The clock arcs include the block's clock tree,
-       so the views are timed with propagated clocks. ``scan_en`` and
-       ``scan_mode`` have no arcs, and no ``shift`` view is written.
+     - ``qte_top_<corner>.lib``, ``qte_trial_<corner>.lib``
+     - timing views of the routed levels in the ``func`` mode. Each view is
+       written in a session that loads its own corner alone and that
+       corner's parasitics. The clock arcs include the level's clock tree,
+       so the views are timed with propagated clocks.
    * - Netlist
      - ``qte_top.v``, ``qte_trial.v``, ``qte_top_sky130.v``
      - the IHP gate-level netlists from the layout, and the sky130
        reference netlist built from the same RTL
    * - SPEF
-     - ``qte_top.spef``, ``qte_trial.spef``
-     - parasitics from one extraction with the kit's nominal rules, used
-       for every corner. Sign-off extracts each corner on its own.
+     - ``qte_top_<corner>.spef``, ``qte_trial_<corner>.spef``
+     - parasitics of each level at each corner, from one extraction with
+       the kit's rules. The capacitance is scaled by 1.12 at the slow corner
+       and by 0.88 at the fast corner, as sign-off extracts on IHP.
    * - SDC
-     - ``qte_top.sdc``, ``qte_top.func.sdc``, ``qte_top.shift.sdc`` and the
-       partition's three files
-     - constraints of the ``func`` and ``shift`` modes. They source the
-       sign-off command's port budget helper (``/opt/signoff/sdc.tcl``),
-       which the chip's own timing must provide or replace.
+     - ``qte_top_<mode>_<corner>.sdc``, ``qte_trial_<mode>_<corner>.sdc``
+       for the modes ``func`` and ``shift``
+     - self-contained constraints of each level, mode and corner (see
+       below)
    * - Pin order
      - ``qte_top_pins_west.txt``, ``_east``, ``_north``, ``_south``
      - every pin of an edge with its layer and centre, in order along the
        edge (west and east from the south end, north and south from the
        west end), read from the routed database
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are written from the project's constraints and read no
+other file. In the project's own constraints every port budget counts from
+the mean clock arrival at the level's registers, which a helper of the
+sign-off tool measures in the timing session. The hand-off files give the
+same budgets as plain delays from the clock edge at the port, with the
+clock arrival at the register nearest the mean folded in. A ``-max`` delay
+takes the late arrival and a ``-min`` delay the early one. An input delay
+grows by the arrival and an output delay shrinks by it, since the
+neighbour's registers sit on a clock tree as late as ours. The arrival
+differs by corner, so each file holds for its own corner only, and its
+header lists the arrivals that it was written with. For example, at the
+slow corner ``clk_core`` arrives 2.237 ns early and 2.565 ns late, so the
+west budget of 3.5 ns becomes ``set_input_delay -max 6.065`` and the east
+budget of 3.9 ns becomes ``set_output_delay -max 1.335``.
+
+Clocks, uncertainty, derates, case analysis, loads and exceptions are
+those of the project's constraints, with their comments, and the clocks
+are propagated. Each input is driven by an ``sg13g2_buf_4`` unless
+``port_driver`` is set to an empty string before the file is read. The
+arrivals were measured with that driver on the clock pins. Timed on the
+hand-off netlists and SPEF with the cells' Liberty of the flow platform
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``, the revision that layout and
+sign-off read, whose pin loads differ from the kit's later revision in
+``libs.ref``), the files give the
+worst setup and hold slack of each level, overall and at every port, to
+within 1 ps of the project's constraints at the slow and the fast corner
+(``make check-handoff-timing``).
+
+Modes
+~~~~~
+
+The Liberty views cover the ``func`` mode only. They were written with
+``scan_en`` and ``scan_mode`` held at 0, so those pins have no arcs and the
+views leave out every path that only shift enables. No ``shift`` view is
+written. Scan shift is timed from the netlists instead, flat, with these
+files:
+
+* ``qte_top.v``, and ``qte_trial.v`` for the four partitions (``u_trial0``
+  to ``u_trial3``)
+* ``qte_top_<corner>.spef``, and ``qte_trial_<corner>.spef`` read once for
+  each partition instance (``read_spef -path u_trial0`` and so on)
+* ``qte_top_shift_<corner>.sdc``
+
+Abstracts
+~~~~~~~~~
+
+Each abstract leaves out all geometry inside the outline apart from the
+pins. Every layer that the level uses is one obstruction over the whole
+outline, Metal1 to TopMetal2 for the block and Metal1 to TopMetal1 for the
+partition, so nothing of the chip can be routed across either. The
+block's TopMetal2 supply straps are its ``VDD`` and ``VSS`` pins. Each
+signal pin is a single rectangle on the edge, on Metal3 at the west and
+east edges and Metal2 at the north and south edges.
+
+The abstracts carry antenna figures for every signal pin. An input
+gives the gate area that it reaches, the largest cumulative area ratios
+that the block's own wiring has already built up (``ANTENNAMAXAREACAR``
+and its side and cut forms) and, where the router placed a diode at the
+pin, that diode's diffusion area. An output gives the diffusion area of
+its driver. Both give the metal and cut area of the block's wiring up to
+the pin. Integration's router must count the chip's wire on each pin
+against these figures, and the merged GDS must still pass the kit's
+antenna check at chip level.
+
+Pin order at the west and east edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west pins face the transform block and the east pins face the VLC
+packer. Each edge's file lists its pins from south to north, with the
+centre of each pin in y from the south edge of the block. The pin placer
+chose each position within the edge's stretch, so neither edge follows
+bus order. The transform block should place its outputs in the order of
+the west file and the VLC packer its inputs in the order of the east
+file, at the same heights where the blocks abut, so that every wire runs
+straight across and no two cross. A neighbour that is placed mirrored in
+y reverses the order. On both edges the pins are on Metal3, at least
+0.84 um apart.
+
+The excerpts below are the first and last lines of each file from the
+current layout. The release run will refresh them.
+
+West edge, 36 pins from y = 1,074.36 to 1,585.92 um:
+
+.. code-block:: text
+
+   # Pin order of the west edge of qte_top, written by flow/handoff.tcl from build/qte_top/final.odb
+   # pin edge layer centre_um (y of the pin centre, from the die origin at the south-west corner)
+   in_coef0[11] west Metal3 1074.360
+   in_coef0[1] west Metal3 1204.560
+   in_coef0[5] west Metal3 1221.360
+   in_coef0[2] west Metal3 1399.440
+   ...
+   in_channel[3] west Metal3 1583.400
+   in_channel[2] west Metal3 1584.240
+   in_channel[1] west Metal3 1585.080
+   in_channel[0] west Metal3 1585.920
+
+East edge, 71 pins from y = 624.12 to 1,585.92 um:
+
+.. code-block:: text
+
+   # Pin order of the east edge of qte_top, written by flow/handoff.tcl from build/qte_top/final.odb
+   # pin edge layer centre_um (y of the pin centre, from the die origin at the south-west corner)
+   out_level0[0] east Metal3 624.120
+   out_level0[2] east Metal3 630.000
+   out_level1[3] east Metal3 638.400
+   out_level0[8] east Metal3 649.320
+   ...
+   out_channel[3] east Metal3 1583.400
+   out_channel[2] east Metal3 1584.240
+   out_channel[1] east Metal3 1585.080
+   out_channel[0] east Metal3 1585.920
 
 Configuring a channel
 ---------------------

@@ -1,23 +1,31 @@
 # Hand-off of the routed top to chip integration: its abstract, timing
-# views and pin order, with copies of the other files that integration takes
+# views, pin order and self-contained constraints, with copies of the other
+# files that integration takes
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LEVELS := qte_top qte_trial
+HANDOFF_MODES := func shift
 handoff_edges := west east north south
 handoff_partition := $(BUILD)/qte_trial/qte_trial.lef \
 	$(foreach corner,$(TOP_CORNERS),$(BUILD)/qte_trial/qte_trial_$(corner).lib)
+handoff_spefs = $(foreach corner,$(TOP_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
 handoff_lef := $(HANDOFF_DIR)/qte_top.lef
 handoff_pins := $(foreach edge,$(handoff_edges),$(HANDOFF_DIR)/qte_top_pins_$(edge).txt)
 handoff_libs := $(foreach corner,$(TOP_CORNERS),$(HANDOFF_DIR)/qte_top_$(corner).lib)
 handoff_env = $(call layout_env,qte_top) HANDOFF_DIR=$(HANDOFF_DIR)
 
-.PHONY: handoff
+# The constraints and their check run in OpenROAD's timer.
+STA_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_TIMER = $(STA_RUN)
+
+.PHONY: handoff check-handoff-timing
 
 # Views of the top, redone when the routed top, the partition's views, the
 # scripts or the top's settings and constraints change
-$(BUILD)/qte_top/handoff.digest: $(BUILD)/qte_top/final.odb $(BUILD)/qte_top/final.spef \
+$(BUILD)/qte_top/handoff.digest: $(BUILD)/qte_top/final.odb $(call handoff_spefs,qte_top) \
 		$(handoff_partition) FORCE
-	$(call digest,$(BUILD)/qte_top/final.odb $(BUILD)/qte_top/final.spef $(handoff_partition) \
+	$(call digest,$(BUILD)/qte_top/final.odb $(call handoff_spefs,qte_top) $(handoff_partition) \
 		flow/handoff.tcl flow/handoff_timing.tcl $(common_qte_top),$(TOOL_VERSIONS) $(TOP_CORNERS))
 
 $(handoff_lef) $(handoff_pins) &: $(BUILD)/qte_top/handoff.digest
@@ -32,6 +40,37 @@ $(handoff_libs): $(HANDOFF_DIR)/qte_top_%.lib: $(BUILD)/qte_top/handoff.digest
 		> $(BUILD)/qte_top/handoff_$*.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/qte_top/handoff_$*.log; exit 1; }
 
+# Self-contained constraints, one file a level, mode and corner
+# Each is timed on the level's routed netlist and that corner's parasitics,
+# with the cells' Liberty that layout and sign-off read (the flow platform's
+# copy, an earlier revision than the kit's), and the top on the partition's
+# views.
+handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib \
+	$(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_$(subst m40C,m55C,$(2)).lib) \
+	$(if $(filter qte_top,$(1)),$(BUILD)/qte_trial/qte_trial_$(2).lib)
+
+$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/handoff_sdc.digest): $(BUILD)/%/handoff_sdc.digest: \
+		$(BUILD)/%/final.v FORCE
+	$(call digest,$(BUILD)/$*/final.v $(call handoff_spefs,$*) \
+		$(foreach corner,$(TOP_CORNERS),$(call handoff_liberty,$*,$(corner))) \
+		constraints/$*.sdc $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) \
+		flow/handoff_sdc.tcl,$(STA_RUN))
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_sdc.digest
+	@mkdir -p $$(@D)
+	LEVEL=$(1) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc NETLIST=$(BUILD)/$(1)/final.v \
+		SPEF=$(BUILD)/$(1)/final_$(3).spef LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" \
+		OUTPUT=$$@ $$(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 \
+		|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+
+handoff_sdcs += $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS), \
+	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
 # Files handed over as they are built or kept; each is copied again
 # whenever its content differs
 # $(call handoff_copy,NAME,SOURCE)
@@ -45,15 +84,47 @@ endef
 
 $(eval $(call handoff_copy,qte_top.gds,$(BUILD)/qte_top/final.gds))
 $(eval $(call handoff_copy,qte_top.v,$(BUILD)/qte_top/final.v))
-$(eval $(call handoff_copy,qte_top.spef,$(BUILD)/qte_top/final.spef))
 $(eval $(call handoff_copy,qte_top_sky130.v,$(BUILD)/ref_sky130/synth.v))
 $(eval $(call handoff_copy,qte_trial.v,$(BUILD)/qte_trial/final.v))
-$(eval $(call handoff_copy,qte_trial.spef,$(BUILD)/qte_trial/final.spef))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TOP_CORNERS), \
+	$(eval $(call handoff_copy,$(level)_$(corner).spef,$(BUILD)/$(level)/final_$(corner).spef))))
 $(foreach view,$(notdir $(handoff_partition)),$(eval $(call handoff_copy,$(view),$(BUILD)/qte_trial/$(view))))
 
-# The mode files source the level's common file from their own folder, so
-# all six travel together.
-$(foreach level,qte_top qte_trial,$(foreach mode,sdc func.sdc shift.sdc, \
-	$(eval $(call handoff_copy,$(level).$(mode),constraints/$(level).$(mode)))))
+# Integration reads the whole folder, so a file that the hand-off no longer
+# holds, such as an SDC copy that sourced the sign-off helper, is removed.
+handoff_files = $(handoff_lef) $(handoff_pins) $(handoff_libs) $(handoff_sdcs) $(handoff_copies)
 
-handoff: $(handoff_lef) $(handoff_pins) $(handoff_libs) $(handoff_copies)
+handoff: $(handoff_files)
+	@for file in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)*); do \
+		case " $(handoff_files) " in *" $$file "*) ;; *) rm -f $$file && echo "$$file removed";; esac; \
+	done
+
+# Timing from the hand-off folder and the kit alone, at the slow and the fast
+# corner, against the project's constraints read with the sign-off helper
+# on the same netlist and parasitics. Each case is a reference session and a
+# hand-off session, and the check never rebuilds the hand-off.
+HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+
+# $(call handoff_timing,LEVEL,MODE,CORNER)
+define handoff_timing
+.PHONY: check-handoff-timing-$(1)-$(2)-$(3)
+check-handoff-timing-$(1)-$(2)-$(3):
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc \
+		FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.txt CELL_LIB_DIR=$(PLATFORM_DIR)/lib $$(HANDOFF_TIMER) checks/handoff_timing.tcl \
+		> $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.log 2>&1 \
+		|| { grep -h '^HANDOFF' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.log; \
+		echo "HANDOFF FAIL $(1) $(2) $(3): the project's constraints ($(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.log)"; exit 1; }
+	@HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+		REFERENCE=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.txt \
+		FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).txt CELL_LIB_DIR=$(PLATFORM_DIR)/lib $$(HANDOFF_TIMER) checks/handoff_timing.tcl \
+		> $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).log 2>&1; status=$$$$?; \
+		grep -h '^HANDOFF \(finding\|FAIL\|.* against\)' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).log; \
+		grep -q '^HANDOFF PASS' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).log && test $$$$status -eq 0
+
+check-handoff-timing: check-handoff-timing-$(1)-$(2)-$(3)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS), \
+	$(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
