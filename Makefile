@@ -118,16 +118,39 @@ $(BUILD)/qte_trial/equiv/report.json: $(BUILD)/qte_trial/equiv.digest
 equiv: $(BUILD)/qte_trial/equiv/report.json
 
 # Sign-off, partition before top
-signoff-qte_trial: $(FINAL_DEF_qte_trial)
-	signoff run signoff/qte_trial.toml -j $(THREADS)
+# SIGNOFF_FLAGS adds --release for a release; every whole run renews its
+# row of runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 
-signoff-qte_top: signoff-qte_trial $(FINAL_DEF_qte_top)
-	signoff run signoff/qte_top.toml -j $(THREADS)
+signoff-qte_trial: $(FINAL_DEF_qte_trial)
+	signoff run signoff/qte_trial.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The top's check of levels needs the partition's whole run first, which
+# make signoff runs ahead of it.
+signoff-qte_top: $(FINAL_DEF_qte_top)
+	signoff run signoff/qte_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
 OWN_CHECKS ?= checks
 
-signoff: synth ref layout handoff equiv signoff-qte_trial signoff-qte_top $(OWN_CHECKS)
+# The whole run, stage by stage, with each stage's wall time in
+# $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
+# goes on, so one run shows every miss; the run fails at the end.
+# The own checks read the routed databases, and the port traces include the
+# netlists of the layout.
+SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
+	signoff-qte_top $(OWN_CHECKS)
+SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
+
+signoff:
+	@mkdir -p $(BUILD)
+	@echo "# stage seconds result ($$(git rev-parse --short HEAD 2>/dev/null), $$(date -u +%FT%TZ))" \
+		> $(BUILD)/signoff_stages.txt
+	@status=0; for stage in $(SIGNOFF_STAGES); do start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$stage $(SIGNOFF_MAKE_VARS); then result=pass; \
+		else result=FAIL; status=1; fi; \
+		echo "$$stage $$(( $$(date +%s) - start )) $$result" >> $(BUILD)/signoff_stages.txt; \
+	done; cat $(BUILD)/signoff_stages.txt; exit $$status
 
 all: signoff
