@@ -6,7 +6,7 @@ include tools/checks.mk
 # never rebuilds it, so a missing input fails the check.
 CHECK_DIR := $(BUILD)/checks
 CHECK_TARGETS := check-rtl-identity check-xcheck check-scan check-ports check-flat-timing \
-	check-antenna
+	check-antenna cell-classes
 .PHONY: checks check-force $(CHECK_TARGETS) check-flat-timing-placed
 
 checks: $(CHECK_TARGETS)
@@ -237,5 +237,22 @@ check-antenna-selftest:
 		--top antenna_late_diode --out $(CHECK_DIR)/antenna_selftest --threads 2; then \
 		echo "FAIL the stricter antenna check passed a diode that joins on Metal2"; exit 1; \
 	else echo "PASS the stricter antenna check flags a diode that joins on Metal2"; fi
+
+# Placed cells of both levels by class, against their synthesized netlists
+# An earlier stage's database can be given as CELL_STAGE (place, cts,
+# groute or route); fill cells come in only at the final stage.
+CELL_LEVELS := qte_trial qte_top
+CELL_STAGE ?= final
+.PHONY: cell-classes
+
+cell-classes:
+	@mkdir -p $(CHECK_DIR)/cells
+	@status=0; for level in $(CELL_LEVELS); do \
+		log=$(CHECK_DIR)/cells/$$level.log; \
+		LEVEL=$$level DATABASE=$(BUILD)/$$level/$(CELL_STAGE).odb NETLIST=$(BUILD)/$$level/synth.v \
+			TABLE=$(CHECK_DIR)/cells/$$level.txt $(ROUTER_RUN) checks/cell_classes.tcl > $$log 2>&1; \
+		awk '/: placed cells by class/ { table = 1 } table || /^CELLS FAIL/' $$log; \
+		grep -q "^CELLS PASS $$level" $$log || { status=1; grep -q '^CELLS' $$log || tail -n 5 $$log; }; \
+	done; exit $$status
 
 check-force:

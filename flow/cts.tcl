@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
 # Repair
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 write_stage cts

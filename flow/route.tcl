@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 puts [format "decap: %d cells, %.1f um2 (%d taken out again)" $placed $decap_area $removed]
 
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_time_limit $route_time_limit
-repair_on_routes 0.05 $route_time_limit
+repair_on_routes $hold_margin $route_time_limit
 write_stage route
 
 # Results at each corner on its own parasitics

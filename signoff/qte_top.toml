@@ -5,6 +5,8 @@ design = "designs/qte_top.json"
 [vars]
 # Build folder of the layout under judgement
 build = "build"
+# Corner of the power figure; the integration notes also give the slow one
+power_corner = "typ_1p20V_25C"
 partition_views = "build/qte_trial"
 
 [files]
@@ -130,3 +132,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
+
+# Power on the workload
+[power]
+corner = "$power_corner"

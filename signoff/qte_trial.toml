@@ -5,6 +5,8 @@ design = "designs/qte_trial.json"
 [vars]
 # Build folder of the layout under judgement
 build = "build"
+# Corner of the power figure; the integration notes also give the slow one
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "$build/qte_trial/synth.v"
@@ -84,3 +86,7 @@ max = 378.4
 figure = "utilisation_pct"
 min = 50.0
 max = 53.0
+
+# Power on the workload
+[power]
+corner = "$power_corner"
