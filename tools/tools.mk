@@ -29,7 +29,7 @@ EQUIV_SCRIPT := tools/equiv.sh
 
 # Synthesis
 # $(call synthesize,TOP,KIT,SDC,OPTIONS,FILES) writes $(@D)/synth.v
-synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) -threads $(THREADS) -top $(1) -kit $(2) \
+synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) -threads $(SYNTH_THREADS) -top $(1) -kit $(2) \
 	-out $(@D) -sdc $(3) $(4) $(5) > $(@D)/synth.log 2>&1 \
 	|| { tail -n 30 $(@D)/synth.log; exit 1; }
 
