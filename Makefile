@@ -2,6 +2,9 @@
 
 BUILD := build
 THREADS ?= 4
+# Synthesis and layout repeat exactly only at a fixed thread count, so
+# theirs is pinned whatever THREADS gives the checks and sign-off.
+SYNTH_THREADS := 4
 PYTHON ?= python3
 LEVELS := qte_trial qte_top
 IHP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -42,15 +45,15 @@ include checks/checks.mk
 # Synthesis
 $(BUILD)/qte_trial/synth.digest: FORCE
 	$(call digest,$(TRIAL_RTL) constraints/qte_trial.sdc constraints/qte_trial.func.sdc \
-		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(BUILD)/qte_top/synth.digest: FORCE
 	$(call digest,$(TOP_RTL) constraints/qte_top.sdc constraints/qte_top.func.sdc \
-		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 $(BUILD)/ref_sky130/synth.digest: FORCE
 	$(call digest,$(SKY130_RTL) constraints/qte_top.sdc constraints/qte_top.func.sdc \
-		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(THREADS))
+		$(SYNTH_SCRIPT),$(TOOL_VERSIONS) $(SYNTH_THREADS))
 
 synth-qte_trial: $(BUILD)/qte_trial/synth.v
 synth-qte_top: $(BUILD)/qte_top/synth.v
@@ -77,7 +80,7 @@ FINAL_DEF_qte_trial ?= $(BUILD)/qte_trial/final.def
 FINAL_DEF_qte_top ?= $(BUILD)/qte_top/final.def
 PLACED_NETLIST_qte_trial ?= $(BUILD)/qte_trial/place.v
 
-layout: $(FINAL_DEF_qte_trial) $(FINAL_DEF_qte_top)
+layout: $(FINAL_DEF_qte_trial) $(FINAL_DEF_qte_top) $(BUILD)/qte_trial/final.spef $(BUILD)/qte_top/final.spef
 
 # Constraint checks before routing, on the placed DEF where the flow names
 # one and else on the synthesized netlist

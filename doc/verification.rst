@@ -477,9 +477,9 @@ top's SPEF and the partition's SPEF once for each of the four instances
 (``read_spef -path``), and the top's constraints of each mode with the clocks
 propagated, in one session for each mode and corner. It reports the worst
 paths and fails on negative setup or hold slack. Each corner reads the
-parasitics that the final stage wrote for it (the kit's rules with the
-capacitance times 1.12 at the slow corner and 0.88 at the fast one, as
-sign-off takes them), and the cells' Liberty is the flow platform's, which
+parasitics that the extraction stage wrote for it (OpenROAD's extractor on
+the final DEF with the kit's rules, the capacitance times 1.12 at the slow
+corner and 0.88 at the fast one, as sign-off takes them), and the cells' Liberty is the flow platform's, which
 layout and sign-off read too. ``FLAT_SPEF_<level>_<corner>`` can name other
 parasitics.
 The stricter antenna check derives a copy of the kit's KLayout antenna deck

@@ -14,20 +14,10 @@ check_placement -verbose
 puts "wiring faults: [wiring_faults]"
 drt::check_drc -output_file $out_dir/final_drc.rpt
 
-# The database is written before extraction, which drops the router's
-# patches.
+# The database and DEF are written before extraction (flow/extract.tcl),
+# which drops the router's patches.
 write_stage final
 write_verilog $out_dir/final.v
-
-# Parasitics of each corner, and timing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/final.spef
-write_corner_spefs final
-read_corner_spefs final
-report_results
-foreach view $corners {
-    puts [format "corner %s: setup %.3f ns, hold %.3f ns" $view [corner_slack max $view] [corner_slack min $view]]
-}
 
 # GDS, with the cells', the SRAMs' and the partitions' own layouts
 set layouts [list $cell_dir/gds/sg13g2_stdcell.gds]

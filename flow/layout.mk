@@ -49,8 +49,10 @@ $(eval $(call layout_stage,qte_trial,final,$(BUILD)/qte_trial/route.odb,flow/fin
 
 # Partition views for the top: abstract, and one timing view a corner,
 # each written in a session of its own
-$(BUILD)/qte_trial/views.digest: $(BUILD)/qte_trial/final.odb FORCE
-	$(call digest,$(BUILD)/qte_trial/final.odb $(BUILD)/qte_trial/final.spef $(wildcard flow/abstract*.tcl) \
+$(BUILD)/qte_trial/views.digest: $(BUILD)/qte_trial/final.odb \
+		$(foreach corner,$(PARTITION_CORNERS),$(BUILD)/qte_trial/final_$(corner).spef) FORCE
+	$(call digest,$(BUILD)/qte_trial/final.odb \
+		$(foreach corner,$(PARTITION_CORNERS),$(BUILD)/qte_trial/final_$(corner).spef) flow/abstract.tcl \
 		flow/timing_view.tcl $(common_qte_trial),$(TOOL_VERSIONS) $(PARTITION_CORNERS))
 
 $(partition_lef) $(partition_libs) &: $(BUILD)/qte_trial/views.digest
@@ -74,12 +76,25 @@ $(eval $(call layout_stage,qte_top,final,$(BUILD)/qte_top/route.odb $(BUILD)/qte
 $(BUILD)/%/place.v: $(BUILD)/%/place.odb
 	@test -f $@
 
-$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+$(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.v: $(BUILD)/%/final.odb
 	@test -f $@
 
-$(BUILD)/%/final_slow_1p08V_125C.spef $(BUILD)/%/final_typ_1p20V_25C.spef \
-		$(BUILD)/%/final_fast_1p32V_m40C.spef: $(BUILD)/%/final.odb
-	@test -f $@
+# Parasitics of each corner, extracted from the final DEF in OpenROAD with
+# the extractor that sign-off uses
+EXTRACT_RUN = openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+define extract_stage
+$(BUILD)/$(1)/extract.digest: $(BUILD)/$(1)/final.odb FORCE
+	$$(call digest,$(BUILD)/$(1)/final.odb flow/extract.tcl $$(common_$(1)),$$(TOOL_VERSIONS) \
+		$$(shell openroad -version 2>&1 | head -n 1))
+
+$(BUILD)/$(1)/final.spef $(foreach corner,$(PARTITION_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) &: \
+		$(BUILD)/$(1)/extract.digest
+	$$(call layout_env,$(1)) $$(EXTRACT_RUN) flow/extract.tcl > $(BUILD)/$(1)/extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(1)/extract.log; exit 1; }
+endef
+
+$(foreach level,qte_trial qte_top,$(eval $(call extract_stage,$(level))))
 
 # Pictures and checks
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
@@ -94,6 +109,7 @@ layout-check-%: $(BUILD)/%/place.odb flow/checks/layout_check.tcl
 .PHONY: place-trial place-top layout-trial layout-top layout-checks
 place-trial: $(BUILD)/qte_trial/place.odb $(BUILD)/qte_trial/place.png
 place-top: $(BUILD)/qte_top/place.odb $(BUILD)/qte_top/place.png
-layout-trial: $(BUILD)/qte_trial/final.odb $(partition_lef) $(partition_libs) $(BUILD)/qte_trial/final.png
-layout-top: $(BUILD)/qte_top/final.odb $(BUILD)/qte_top/final.png
+layout-trial: $(BUILD)/qte_trial/final.odb $(BUILD)/qte_trial/final.spef $(partition_lef) $(partition_libs) \
+	$(BUILD)/qte_trial/final.png
+layout-top: $(BUILD)/qte_top/final.odb $(BUILD)/qte_top/final.spef $(BUILD)/qte_top/final.png
 layout-checks: layout-check-qte_trial layout-check-qte_top
