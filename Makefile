@@ -12,7 +12,7 @@ IHP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: all synth ref lint bench layout early equiv signoff ci FORCE \
+.PHONY: all synth ref lint bench layout early equiv signoff release ci FORCE \
 	$(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -121,8 +121,7 @@ $(BUILD)/qte_trial/equiv/report.json: $(BUILD)/qte_trial/equiv.digest
 equiv: $(BUILD)/qte_trial/equiv/report.json
 
 # Sign-off, partition before top
-# SIGNOFF_FLAGS adds --release for a release; every whole run renews its
-# row of runs/signoff.csv.
+# Every whole run renews its row of runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
 signoff-qte_trial: $(FINAL_DEF_qte_trial)
@@ -132,6 +131,12 @@ signoff-qte_trial: $(FINAL_DEF_qte_trial)
 # make signoff runs ahead of it.
 signoff-qte_top: $(FINAL_DEF_qte_top)
 	signoff run signoff/qte_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Release bars on both levels, after make signoff has recorded the figures
+# that they compare with; each run keeps its own report folder.
+release:
+	signoff run signoff/qte_trial.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_trial.release
+	signoff run signoff/qte_top.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top.release
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
