@@ -110,6 +110,29 @@ first column.
      - 0
      - 366,028 cells
      - 18,581
+   * - `closure layouts`_
+     - qte_trial
+     - GDS with decap, per-corner parasitics from OpenRCX; layout, timing
+       and decks groups of sign-off (flow of 9fdfba2, then 7e518c5)
+     - +1.613
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 191,838 cells, 102,378 decap
+     - 11,369
+   * - `closure layouts`_
+     - qte_top
+     - GDS with decap, router's antenna repair at the partitions' pins,
+       hold padded only where short; timing group of sign-off (flow of
+       7e518c5)
+     - +1.247
+     - 0
+     - +0.030
+     - 0
+     - 0 router violations
+     - 359,039 cells, 174,689 decap
+     - 17,635
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -121,6 +144,7 @@ runs' size check and the reference build record.
 .. _partition to GDS: 2026-12-21-qte_trial-route.rst
 .. _top to GDS: 2026-12-21-qte_top-route.rst
 .. _sign-off: 2026-12-21-signoff.rst
+.. _closure layouts: 2026-12-21-closure.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
