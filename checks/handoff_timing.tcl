@@ -3,7 +3,7 @@
 #
 # One check takes two sessions of this script on the same netlist, Liberty
 # and SPEF. The first reads the project's own constraints with the sign-off
-# helper (CONSTRAINTS) and writes the flow's figures. The second reads the
+# budget script (CONSTRAINTS) and writes the flow's figures. The second reads the
 # hand-off constraints and fails where its worst setup or hold slack, overall
 # or at any port, is more than 5 ps from the first session's.
 

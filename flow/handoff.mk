@@ -91,7 +91,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TOP_CORNERS), \
 $(foreach view,$(notdir $(handoff_partition)),$(eval $(call handoff_copy,$(view),$(BUILD)/qte_trial/$(view))))
 
 # Integration reads the whole folder, so a file that the hand-off no longer
-# holds, such as an SDC copy that sourced the sign-off helper, is removed.
+# holds, such as an SDC copy that sourced the sign-off budget script, is removed.
 handoff_files = $(handoff_lef) $(handoff_pins) $(handoff_libs) $(handoff_sdcs) $(handoff_copies)
 
 handoff: $(handoff_files)
@@ -100,7 +100,7 @@ handoff: $(handoff_files)
 	done
 
 # Timing from the hand-off folder and the kit alone, at the slow and the fast
-# corner, against the project's constraints read with the sign-off helper
+# corner, against the project's constraints read with the sign-off budget script
 # on the same netlist and parasitics. Each case is a reference session and a
 # hand-off session, and the check never rebuilds the hand-off.
 HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C

@@ -1,7 +1,7 @@
 # Self-contained constraints of a routed level for chip integration
 #
 # The project's constraints count every port budget from the mean clock
-# arrival at the level's registers, which the sign-off helper measures in
+# arrival at the level's registers, which the sign-off budget script measures in
 # the session. Here we measure that arrival once, on the routed netlist and
 # the corner's parasitics, and fold it into plain port delays, so integration
 # needs nothing beyond the hand-off folder. The arrival differs by corner,
@@ -12,7 +12,7 @@
 # default corner when the variable is forgotten.
 #
 # This runs in OpenROAD's timer, as sign-off does, and not in the router.
-# In the router the helper picks its reference register by a method of its
+# In the router the budget script picks its reference register by a method of its
 # own, and on this design the port slacks then moved by up to 20 ps from
 # those of the project's constraints in the timer.
 
@@ -22,7 +22,7 @@ set constraints $::env(CONSTRAINTS)
 
 # Project constraints, inlined
 # A file sourced from beside the constraints is taken in without its title
-# comment. Any other source line is the helper, which the written file must
+# comment. Any other source line is the budget script, which the written file must
 # not need.
 proc inline {path {title 1}} {
     set file [open $path]
@@ -51,7 +51,7 @@ proc inline {path {title 1}} {
 
 set lines [inline $constraints]
 
-# Arrival variables, each set from the helper for one clock
+# Arrival variables, each set from the budget script for one clock
 set arrival_clocks {}
 foreach line $lines {
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
@@ -76,13 +76,13 @@ set ::clock_tree_built 1
 read_sdc $constraints
 read_spef $::env(SPEF)
 
-# Clock arrival at the helper's reference register, early and late
+# Clock arrival at the budget script's reference register, early and late
 set arrivals {}
 dict for {name clock} $arrival_clocks {
     set words [set ::$name]
     set at [lsearch -exact $words -reference_pin]
     if {$at < 0} {
-        error "the helper gave no reference register for $clock, so the clock tree is missing"
+        error "the budget script gave no reference register for $clock, so the clock tree is missing"
     }
     set pin [lindex $words $at+1]
     with_output_to_variable text [list report_arrival -digits 6 $pin]
@@ -96,7 +96,7 @@ dict for {name clock} $arrival_clocks {
 # Port delays
 # An input delay grows by the arrival, since the neighbour launches on the
 # same tree, and an output delay shrinks by it, since the neighbour captures
-# on it. As with the helper's reference register, a -max delay takes the
+# on it. As with the budget script's reference register, a -max delay takes the
 # late arrival and a -min delay the early one, on inputs and outputs alike.
 set resolved {}
 foreach line $lines {
