@@ -65,8 +65,8 @@ in from the west and east edges and 7.56 um in from the south and north,
 2,998.08 x 1,871.10 um. The four partitions stand in one column in the
 middle, the reciprocal SRAM in the north-west corner and the VBV and
 complexity SRAMs in the north-east corner. The figures below come from the
-whole sign-off of the block (runs/2026-12-21-qte_top-route.rst), with each
-partition's own run (runs/2026-12-21-qte_trial-route.rst) counted in.
+release run (runs/2026-12-21-release.rst), the whole sign-off of the block
+with each partition's own run counted in.
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +76,15 @@ partition's own run (runs/2026-12-21-qte_trial-route.rst) counted in.
    * - Die, core (um)
      - 3,017.28 x 1,886.22, 2,998.08 x 1,871.10
    * - Utilization, partitions counted as macros
-     - 79.6%
-   * - Power at 115 MHz
-     - 89.7 mW, 66.96 mW of it in the SRAMs and partitions
+     - 79.5%
+   * - Power at 115 MHz, typical corner
+     - 89.71 mW, 67.01 mW of it in the SRAMs and partitions
    * - Static IR drop, worst rail
-     - 0.073% at the top, 0.041% in a partition
-   * - Clock latency and skew of the top's registers
-     - 2.45 ns, 0.339 ns, port skew 0.124 ns
+     - 0.086% at the top, 0.031% in a partition
+   * - Clock latency and skew of the top's registers, slow corner
+     - 2.28 ns, 0.209 ns, port skew 0.057 ns
    * - Setup and hold, worst
-     - +1.492 ns (slow corner), +0.086 ns (fast corner)
+     - +1.247 ns (slow corner), +0.030 ns (fast corner)
 
 Pins, timing and power
 ----------------------
@@ -130,13 +130,128 @@ Liberty views, not from these figures. The pin order files of the hand-off
 (below) give the transform block and the VLC packer the order of the west
 and east pins.
 
-The block takes its supply from the chip grid on TopMetal2, which must
-cover the block's TopMetal2 supply straps. Inside the block the static IR
-drop is held to 3% per rail from those straps to the deepest cell. It was
-measured at 0.073% at the top and 0.041% in a partition. The
-chip's own drop up to the straps comes on top of that. Signals inside the
-block use Metal1 to TopMetal1, and TopMetal2 over the block belongs to the
-chip grid.
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock trees start at its clock pins. The table gives the mean
+arrival of the rising edge at the top's own registers, from the pin, as
+the release run's sign-off of the top measured it. Inside each partition
+the partition's own tree adds its latency from the partition's clock pin
+(1.673, 1.060 and 0.712 ns at the slow, typical and fast corner, from the
+partition's own sign-off), and the top's tree is built to reach the
+partitions' clock pins earlier by about that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 2.279
+     - 1.452
+     - 0.992
+   * - ``clk_mux``
+     - 0.432
+     - 0.274
+     - 0.184
+
+The arrivals at the top's ``clk_core`` registers spread over 0.209 ns at
+the slow corner, and the registers on port paths lie within 0.057 ns of the
+mean. Every port budget above counts from that mean arrival, not from the
+clock pin. A neighbour whose registers are clocked at the same insertion
+delay as ours sees exactly the budget. Where the chip's tree reaches the
+neighbour's registers earlier or later than ours by some amount, the
+budget on the neighbour's side shrinks or grows by that amount. The
+hand-off SDC files (below) give the same budgets as plain delays from the
+clock edge at the pin.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan shift runs at 20 MHz on both clocks with ``scan_mode`` and ``scan_en``
+high. Each chain enters at ``scan_in[n]`` and leaves at ``scan_out[n]``,
+all on the south edge. The first 16 chains run through the partitions, four
+through each, and the top's own flops form the other five. The order of the
+flops within a chain follows their placement, and the routed netlists
+(``qte_top.v``, ``qte_trial.v``) define it. The lengths below are from the
+project's scan check on the release run, which shifted both patterns
+through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Length of each chain
+   * - 0 to 3
+     - ``clk_core``
+     - chains 0 to 3 of ``u_trial0``
+     - 382, 382, 382, 380
+   * - 4 to 7, 8 to 11, 12 to 15
+     - ``clk_core``
+     - chains 0 to 3 of ``u_trial1``, ``u_trial2`` and ``u_trial3``
+     - 382, 382, 382, 380 in each
+   * - 16 to 19
+     - ``clk_core``
+     - the top's own ``clk_core`` flops
+     - 876, 877, 878, 873
+   * - 20
+     - ``clk_mux``
+     - the link's flops
+     - 124
+
+No chain crosses between the clocks, and none ends on the first stage of a
+synchronizer. Nothing samples ``scan_out`` in functional mode.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The block has one supply. Its ``VDD`` and ``VSS`` pins are its TopMetal2
+straps, which run east to west from x = 9.6 um to 3,007.68 um. Each is
+5.0 um wide, and the straps of one net repeat every 60 um. ``VSS`` straps
+are centred at y = 22.56 um and every 60 um after it up to 1,822.56 um (31
+straps), and ``VDD`` straps at y = 52.56 um up to 1,852.56 um (31 straps).
+One more ``VDD`` shape runs along the south edge at y = 10.0 um, from x =
+146.6 um to 2,770.6 um. The chip grid must land on these straps with its
+own TopMetal2, at the same positions, or connect them from above.
+
+The requirements allow 3% of static drop per rail, shared between the
+levels, so each level has 1.5% (the plan, section Power grid and IR drop).
+The release run measured 0.086% at the top, from its TopMetal2 pins to its
+cells and to the partitions' supply pins, and 0.031% in a partition, both
+at the workload's power. The block therefore uses about 0.12% of the
+allowed 3%, and the chip's own drop up to the straps comes on top of it.
+Signals inside the block use Metal1 to TopMetal1, and TopMetal2 over the
+block belongs to the chip grid.
+
+Power
+~~~~~
+
+The power below is sign-off's, on the sustained workload of the testbench
+(one macroblock every 192 cycles, twelve channels) at 115 MHz, with the
+routed netlist and its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Block
+     - Of it, SRAMs and partitions
+   * - Typical (1.20 V, 25 C)
+     - 89.71 mW
+     - 67.01 mW (a partition 15.95 mW)
+   * - Slow (1.08 V, 125 C)
+     - 73.78 mW
+     - 55.42 mW (a partition 13.17 mW)
+
+Sign-off measures the typical corner. The slow row comes from runs of its
+power check alone at the slow corner on the release build
+(``-D power_corner=slow_1p08V_125C``), one for the partition and one for
+the top. The top's run counts each partition at its typical figure, so the
+row takes the partition's own slow figure in its place four times.
 
 Hand-off views
 --------------
@@ -195,7 +310,7 @@ Constraints
 
 The SDC files are written from the project's constraints and read no
 other file. In the project's own constraints every port budget counts from
-the mean clock arrival at the level's registers, which a helper of the
+the mean clock arrival at the level's registers, which a script of the
 sign-off tool measures in the timing session. The hand-off files give the
 same budgets as plain delays from the clock edge at the port, with the
 clock arrival at the register nearest the mean folded in. A ``-max`` delay
@@ -204,9 +319,10 @@ grows by the arrival and an output delay shrinks by it, since the
 neighbour's registers sit on a clock tree as late as ours. The arrival
 differs by corner, so each file holds for its own corner only, and its
 header lists the arrivals that it was written with. For example, at the
-slow corner ``clk_core`` arrives 2.237 ns early and 2.565 ns late, so the
-west budget of 3.5 ns becomes ``set_input_delay -max 6.065`` and the east
-budget of 3.9 ns becomes ``set_output_delay -max 1.335``.
+slow corner ``clk_core`` arrives 2.162 ns early and 2.390 ns late at the
+register nearest the mean, so the west budget of 3.5 ns becomes
+``set_input_delay -max 5.890`` and the east budget of 3.9 ns becomes
+``set_output_delay -max 1.510``.
 
 Clocks, uncertainty, derates, case analysis, loads and exceptions are
 those of the project's constraints, with their comments, and the clocks
@@ -219,7 +335,10 @@ sign-off read, whose pin loads differ from the kit's later revision in
 ``libs.ref``), the files give the
 worst setup and hold slack of each level, overall and at every port, to
 within 1 ps of the project's constraints at the slow and the fast corner
-(``make check-handoff-timing``).
+(``make check-handoff-timing``). On the release run a session that reads
+only the hand-off folder and the installed libraries times the block at
++1.247 ns setup (slow corner) and +0.029 ns hold (fast corner), where
+sign-off gave +1.2469 and +0.0300 ns.
 
 Modes
 ~~~~~
@@ -272,7 +391,7 @@ y reverses the order. On both edges the pins are on Metal3, at least
 0.84 um apart.
 
 The excerpts below are the first and last lines of each file from the
-current layout. The release run will refresh them.
+release run.
 
 West edge, 36 pins from y = 1,074.36 to 1,585.92 um:
 

@@ -1081,7 +1081,8 @@ carries the straps there.
 Not yet measured
 ----------------
 
-The plan's estimates have been measured as follows.
+The plan's estimates have been measured as follows, in the release run
+(runs/2026-12-21-release.rst) unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -1092,11 +1093,12 @@ The plan's estimates have been measured as follows.
      - Measured at
    * - Cells per partition and at the top
      - 16,500 and 13,000
-     - 9,107 and 13,444 at synthesis, 11,257 and 18,581 placed
+     - 9,107 and 13,444 at synthesis, 11,369 and 17,635 placed without
+       fill and decap
      - synthesis of the frozen RTL, whole sign-off of each level
    * - Partition utilization
      - 53% with a 1.29 mm2 core
-     - 52.1% with a 0.94 mm2 core
+     - 52.3% with a 0.94 mm2 core
      - whole sign-off, and the project's layout check
    * - Die outline
      - 3,400 x 2,130 um
@@ -1105,34 +1107,38 @@ The plan's estimates have been measured as follows.
    * - SRAM clock advance
      - 0.8 ns
      - 0.82 to 0.97 ns (partition), 0.86 to 0.95 ns (top)
-     - clock tree of each level
+     - clock tree of each level, in the layouts of the freeze
    * - Hold, worst
      - +0.05 ns at the slow corner (est.)
-     - +0.073 ns (partition) and +0.086 ns (top), both at the fast corner
+     - +0.080 ns (partition) and +0.030 ns (top), both at the fast corner
      - whole sign-off of each level
    * - Setup, worst at the slow corner
      - 1.85 ns on the level buffer read path
-     - +1.711 ns (partition), +1.492 ns (top)
+     - +1.613 ns (partition), +1.247 ns (top)
      - whole sign-off of each level
    * - Broadcast and bit-total wires
      - 0.5 ns for 1.7 mm
      - passed at the slow and fast corners. In ``func`` mode setup is
-       +1.385 ns (slow) and +3.248 ns (fast), hold +0.108 ns and
-       +0.072 ns.
+       +1.248 ns (slow) and +3.342 ns (fast), hold +0.115 ns and
+       +0.049 ns.
      - the project's flat timing check on the routed netlists
    * - Static IR drop
      - 1.5% per level
-     - 0.041% (partition), 0.073% (top)
+     - 0.031% (partition), 0.086% (top)
      - whole sign-off of each level
-   * - Power
+   * - Power, typical corner
      - not estimated
-     - 15.94 mW (partition), 89.7 mW (top, 66.96 mW of it in macros with
+     - 15.95 mW (partition), 89.71 mW (top, 67.01 mW of it in macros with
        the partitions' own run power)
      - whole sign-off of each level
    * - Clock skew
      - not estimated
-     - 0.108 ns (partition), 0.339 ns (top, port skew 0.124 ns)
+     - 0.096 ns (partition), 0.209 ns (top, port skew 0.057 ns)
      - whole sign-off of each level
+   * - Decap
+     - not estimated
+     - 8,272 cells, 285 pF (partition), 14,109 cells, 486 pF (top)
+     - layout, section Decap cells above
    * - Strap widths and pitches
      - not yet chosen
      - Metal5 straps 1 um wide every eight rows in the partition
@@ -1140,17 +1146,12 @@ The plan's estimates have been measured as follows.
 
 The whole sign-off runs found no DRC violation at either level and a
 clean LVS, and the router left no violation. The top's own clock latency
-is 2.45 ns.
+is 2.28 ns at the slow corner. The workload prints 192 cycles a macroblock
+and a latency of 224 cycles, and sign-off records both as figures of the
+bench.
 
 These are still not measured:
 
-* The latency and throughput figures that the sustained workload prints
-  (``FIGURE latency_cycles`` and ``FIGURE cycles_per_mb``) are not in the
-  run records. The schedule above is read from the RTL.
-* The partition's timing views and the flow's parasitics rest on one
-  extraction with the kit's nominal rules, for every corner.
-* No decap cells are placed, and metal density is not checked.
 * The read path slack of the level buffers is not reported on its own.
-  The partition's worst setup path of all is +1.711 ns.
-* No pin order file is written for the neighbours (see the integration
-  notes, section Hand-off views).
+  The partition's worst setup path of all is +1.613 ns.
+* Metal density is not checked (sign-off notes that it was not checked).
