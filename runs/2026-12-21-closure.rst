@@ -1,5 +1,5 @@
 Closure of the layout: parasitics by corner, decap, antennas, cell growth
-========================================================================
+=========================================================================
 
 Before the clean release run we changed four things in the layout flow and
 judged each on layouts in a scratch build folder (``-D build=`` of the

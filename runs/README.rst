@@ -133,6 +133,28 @@ first column.
      - 0 router violations
      - 359,039 cells, 174,689 decap
      - 17,635
+   * - `release`_
+     - qte_trial
+     - whole sign-off with ``--record`` from a clean checkout of 7e518c5,
+       SIGNOFF PASS, then the release bars, SIGNOFF PASS
+     - +1.613
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 191,838 cells, 102,378 decap
+     - 11,369
+   * - `release`_
+     - qte_top
+     - whole sign-off with ``--record`` from a clean checkout of 7e518c5,
+       SIGNOFF PASS, then the release bars, SIGNOFF PASS
+     - +1.247
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 359,039 cells, 174,689 decap
+     - 17,635
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -145,12 +167,14 @@ runs' size check and the reference build record.
 .. _top to GDS: 2026-12-21-qte_top-route.rst
 .. _sign-off: 2026-12-21-signoff.rst
 .. _closure layouts: 2026-12-21-closure.rst
+.. _release: 2026-12-21-release.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
 .. _project checks: 2026-12-21-checks.rst
 
-Layout pictures of the last routed databases are in ``2026-12-21-layout/``,
-and short excerpts of the sign-off reports in ``2026-12-21-signoff/``.
+Layout pictures and short excerpts of the sign-off reports of the release
+run are in ``2026-12-21-release/``, and those of the earlier sign-off in
+``2026-12-21-layout/`` and ``2026-12-21-signoff/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that sign-off's record check compares later runs with.
