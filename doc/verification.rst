@@ -425,6 +425,15 @@ all five in a few minutes.
      - GDS of the partition and of the merged top
      - no antenna ratio reaches 220 (metal) or 22 (vias) when a diode
        counts only from the layer where it joins the net
+   * - ``cell-classes``
+     - final databases and synthesized netlists of both levels
+     - every placed cell falls in exactly one class, and the classes add
+       up to the database's count
+   * - ``check-handoff-timing``
+     - the hand-off folder and the installed libraries
+     - each level, mode and corner times within 5 ps of the project's
+       constraints at every port, with no warning and nothing
+       unconstrained
 
 RTL identity pairs the IHP and sky130 file lists of the top entry by entry.
 Outside ``rtl/ihp`` and ``rtl/sky130`` both lists must name the same file,
@@ -497,6 +506,21 @@ check-antenna-selftest`` builds a small GDS (``tests/cases/antenna_late_diode.py
 of an inverter with 100 um2 of Metal1 on its input and a diode that joins
 only through Via1 and Metal2. The kit's deck finds nothing there, and the
 stricter check fails it at a ratio of 274.
+
+``make cell-classes`` sorts every placed cell of a level's final database
+by its origin: the synthesized netlist by instance name, then the prefix
+that each layout stage gives the cells it adds, then the master (decap,
+fill, tie, diode). It fails when a cell falls in no class or the totals
+differ from the database, and did so when the partition's netlist was read
+against the top's database (4,050 cells in no class).
+
+``make check-handoff-timing`` times each level in both modes at the slow
+and fast corners twice in OpenROAD's timer, on the same netlist, SPEF and
+Liberty: once with the project's constraints and once from the hand-off
+folder alone. It fails on any warning while reading, an unconstrained end,
+a missing file or more than 5 ps between the two at any port, and it did
+fail on a misnamed port, on a budget 7 ps off, on missing output delays
+and on a missing SPEF.
 
 ``check-flat-timing-placed`` runs the same script on the placed levels with
 parasitics estimated from placement and ideal clocks, which is a trial of
