@@ -157,9 +157,8 @@ partitions' clock pins earlier by about that much.
      - 0.274
      - 0.184
 
-The arrivals at the top's ``clk_core`` registers spread over 0.209 ns at
-the slow corner, and the registers on port paths lie within 0.057 ns of the
-mean. Every port budget above counts from that mean arrival, not from the
+Sign-off gives the top's clock skew as 0.209 ns, and its registers on
+port paths lie within 0.057 ns of the mean arrival. Every port budget above counts from that mean arrival, not from the
 clock pin. A neighbour whose registers are clocked at the same insertion
 delay as ours sees exactly the budget. Where the chip's tree reaches the
 neighbour's registers earlier or later than ours by some amount, the
@@ -231,7 +230,7 @@ Power
 ~~~~~
 
 The power below is sign-off's, on the sustained workload of the testbench
-(one macroblock every 192 cycles, twelve channels) at 115 MHz, with the
+(one macroblock every 192 cycles) at 115 MHz, with the
 routed netlist and its parasitics.
 
 .. list-table::
