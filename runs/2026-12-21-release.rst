@@ -153,6 +153,37 @@ The power check alone, run once more at the slow corner on this build
 15.95 mW, so 73.78 mW for the block with the partitions at their slow
 figure.
 
+Rebuild of the release commit
+-----------------------------
+
+To show that the release commit itself builds and signs off, we cloned
+a957b8a (the commit that first carried the tag, whose build inputs differ
+from 7e518c5 only in comments of the hand-off scripts and the ``release``
+make target) into another new folder with an empty ``build/`` and ran
+``make signoff THREADS=8`` in one call, then ``make release THREADS=8``.
+Every stage passed, the recorded runs wrote the same figures to
+``runs/signoff.csv`` as the first run, to the last digit, and flat timing
+gave the same slacks, so the layout is the same::
+
+    # stage seconds result (a957b8a, 2026-12-21T19:52:17Z)
+    synth 5 pass
+    ref 14 pass
+    layout 79 pass
+    handoff 100 pass
+    check-handoff-timing 229 pass
+    equiv 5 pass
+    signoff-qte_trial 719 pass
+    signoff-qte_top 2658 pass
+    checks 817 pass
+
+    SIGNOFF PASS qte_trial: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS qte_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS qte_trial: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS qte_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs began while the own checks were still running, in the
+same build folder.
+
 Open points
 -----------
 
