@@ -30,7 +30,8 @@ the reports:
   final DEF, as sign-off extracts them.
 
 Flat timing of the top with its partitions' netlists, ``func`` mode, on
-the layout of 12:19 that the earlier sign-off judged and then on the
+the layout of 12:19 that the earlier sign-off judged (flow of a048cc5,
+runs/2026-12-21-signoff.rst) and then on the
 release layout:
 
 .. list-table::
@@ -51,6 +52,10 @@ release layout:
    * - sign-off of the 12:19 layout (top, partition)
      - +1.492, +1.711
      - +0.086, +0.073
+   * - layout of 3e1bded's flow (no pin diodes, hold padded only where
+       short), sign-off's timing group, top
+     - +1.137
+     - +0.053
    * - release layout, per-corner SPEF from OpenRCX, platform Liberty
      - +1.248
      - +0.049

@@ -124,8 +124,19 @@ first column.
    * - `closure layouts`_
      - qte_top
      - GDS with decap, router's antenna repair at the partitions' pins,
-       hold padded only where short; timing group of sign-off (flow of
-       7e518c5)
+       hold padded only where short, router's extraction for the partition
+       views; layout and timing groups of sign-off (flow of 3e1bded)
+     - +1.137
+     - 0
+     - +0.053
+     - 0
+     - 0 router violations
+     - 360,848 cells, 173,598 decap
+     - 17,708
+   * - `closure layouts`_
+     - qte_top
+     - the same with the partition's views from OpenRCX parasitics; timing
+       group of sign-off (flow of 7e518c5)
      - +1.247
      - 0
      - +0.030
@@ -155,6 +166,17 @@ first column.
      - 0
      - 359,039 cells, 174,689 decap
      - 17,635
+   * - `release`_
+     - both levels
+     - second clean build of a957b8a, make signoff and make release: the
+       same figures to the last digit, four times SIGNOFF PASS
+     - +1.613 and +1.247
+     - 0
+     - +0.080 and +0.030
+     - 0
+     - 0
+     - as above
+     - 11,369 and 17,635
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
