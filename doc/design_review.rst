@@ -190,3 +190,56 @@ the throughput for 12 SD or 2 HD programs. As built, the path uses 26 of
 the 33 hops, and a level buffer word is read 206 edges after its write and
 at least 306 before its overwrite (the plan, sections Latency schedule and
 Memory slots).
+
+Review of release 1.0 against ISO/IEC 13818-2
+---------------------------------------------
+
+After release 1.0 the RTL, the reference model and the specification were
+read against the standard's quantization and coding rules, looking for
+faults that the RTL and the model share and that a comparison of the two
+can't show. Two were found. Both are fixed in release 1.1 by a functional
+ECO on the released top (the integration notes, section Release 1.1), and
+the runs named below are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - RR-1
+     - Intra AC F = 100, w = 16, quantiser_scale_code 1 linear (q = 2)
+       gives level 25, which a decoder rebuilds (clause 7.4.2.3) as 50.
+       Non-intra F = 200, w = 16, q = 4 gives 25, rebuilt as 102, where 50
+       would rebuild 202. X was about 16 \|F\| / w, where Test Model 5 has
+       32 \|F\| / w, so every AC level was half size. The intra DC path was
+       right.
+     - high
+     - X = min((\|F\| * R + 512) >> 10, 65535) in the top's weighting. The
+       only X past 16 bits, F = -2048 on a weight of 1, saturates, which
+       the specification states with the levels that it changes. The
+       partition and its ports are unchanged.
+     - The testbench's bounds check, which rebuilds every AC level at the
+       east port with the standard's inverse quantizer and needs none of
+       the model's arithmetic, in every run. It failed in all eleven runs
+       on release 1.0's RTL (10,280 misses in ``+test=workload +seed=1``)
+       and passes on release 1.1's. The model's self-test takes its values
+       from the standard's quantizer.
+   * - RR-2
+     - Candidate 0 at code 8 and candidate 1 at code 4, both holding: the
+       block picked q = 16, where the requirements ask for the finest scale
+       that holds (q = 8). The specification left the order to firmware,
+       which is shared with the production part.
+     - medium
+     - The candidate with the smallest quantiser_scale among those that
+       hold, the lowest on a tie, or the one with the largest when none
+       holds. The order of the scales is worked out beside the projections
+       in the same decision step, so latency and throughput are unchanged.
+     - ``+test=scale_order +seed=11``, scales written descending, shuffled,
+       with equal quantiser_scale under different codes and with none
+       holding, checked by value against the bench's own pick. It failed on
+       release 1.0's RTL (first miss: all eight holding, code 31 chosen
+       where code 2 is the finest) and passes on release 1.1's.

@@ -275,13 +275,49 @@ Weighting, once for all candidates, for every coefficient except the DC of an
 intra block:
 
 * R = R(w) as stored by WEIGHT.
-* X = (\|F\| * R + 1024) >> 11, an unsigned 16-bit value, and s = (F < 0).
+* X = min((\|F\| * R + 512) >> 10, 65535), an unsigned 16-bit value, and
+  s = (F < 0).
 
 Each candidate, with S = floor((262144 + q) / (2q)), an 18-bit value:
 
 * intra AC: L = ((X + ((3q + 2) >> 2)) * S) >> 18
 * non-intra (every position, DC included): L = (X * S) >> 18
 * L = min(L, 2047). The level is -L if s, else L.
+
+X is about 32 \|F\| / w and L about X / (2q), as in Test Model 5, so the
+decoder's inverse quantizer (ISO/IEC 13818-2, clause 7.4.2.3) rebuilds each
+coefficient at its own size. The only X past 16 bits is F = -2048 on a
+weight of 1 (65,536), and it saturates at 65,535. That changes a level only
+for non-intra blocks at q = 32, 58, 64, 72 and 104, each by one (1023 where
+the unsaturated X gives 1024 at q = 32), and every such level still meets
+the bounds below. Release 1.0 formed X = (\|F\| * R + 1024) >> 11, half this
+size, so its AC levels were rebuilt at half their size.
+
+Every AC level (every level but an intra block's position 0) lies within
+these bounds of its coefficient. With L the level's magnitude,
+N = (2L + k) * w * q the numerator of the inverse quantizer (k = 0 for
+intra blocks, 1 for non-intra, N = 0 for L = 0), c = (3q + 2) >> 2 and
+E = floor(3w / 2) + floor(w * q / 4) for the fixed-point error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Level
+     - Bounds on D = 32 \|F\| - N
+   * - non-intra
+     - L = 0
+     - D <= 2wq + E
+   * - non-intra
+     - L > 0
+     - -(wq + E) <= D <= wq + E
+   * - intra
+     - any
+     - -(cw + E) <= D <= 2wq - cw + E
+
+At L = 2047 only the lower bound holds, because of the clip. A non-zero
+level has the sign of its coefficient. The bounds were checked for every
+magnitude, weight and quantiser_scale.
 
 Intra DC, once for all candidates, with p the channel's intra_dc_precision:
 
@@ -330,9 +366,16 @@ address 2c holds fullness[39:0] (24.16, bytes 4 to 0) and target[23:0]
 taken macroblock of channel c with bit counts b(n):
 
 * P(n) = fullness + b(n) * 2^16 - drain, exactly, as a signed number.
-* The chosen candidate is the lowest n with P(n) <= target * 2^16, or 7 when
-  none holds. Firmware configures the candidates finest first.
+* The candidates that hold are those with P(n) <= target * 2^16. The chosen
+  candidate is the one with the smallest quantiser_scale among those that
+  hold, or with the largest quantiser_scale when none holds, the lowest n
+  on a tie in both cases. The order in which firmware writes the scales does
+  not matter. Each candidate's quantiser_scale is the one that its lane
+  latched when the macroblock entered.
 * The new fullness is P(chosen), limited to [0, 2^40 - 1].
+
+Release 1.0 chose the lowest n that holds, or 7, so it picked the finest
+scale only when firmware wrote the candidates finest first.
 
 The record is read for the decision and the fullness is written back once
 per macroblock.
