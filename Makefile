@@ -40,6 +40,7 @@ endef
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 include checks/checks.mk
 
 # Synthesis
@@ -132,23 +133,25 @@ signoff-qte_trial: $(FINAL_DEF_qte_trial)
 signoff-qte_top: $(FINAL_DEF_qte_top)
 	signoff run signoff/qte_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# Release bars on both levels, after make signoff has recorded the figures
+# Release bars on both levels and the ECO, after make signoff has recorded the figures
 # that they compare with; each run keeps its own report folder.
 release:
 	signoff run signoff/qte_trial.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_trial.release
 	signoff run signoff/qte_top.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top.release
+	signoff run signoff/qte_top_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top_eco.release
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
 OWN_CHECKS ?= checks
 
-# The whole run, stage by stage, with each stage's wall time in
-# $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
+# The whole run, stage by stage, release 1.0 and then the ECO of release
+# 1.1, with each stage's wall time in $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
 # goes on, so one run shows every miss; the run fails at the end.
 # The own checks read the routed databases, and the port traces include the
 # netlists of the layout.
 SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
-	signoff-qte_top $(OWN_CHECKS)
+	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
+	$(OWN_CHECKS) check-eco-rtl-identity check-eco-ports check-eco-handoff-pins
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 signoff:

@@ -117,6 +117,8 @@ check-scan: $(NETLISTS_layout) $(CHECK_DIR)/models/sg13g2_stdcell_qdelay.v
 # netlists and the RTL, compared edge by edge, the first build against all
 # others and the second against the rest
 PORT_BUILDS ?= sky130 ihp rtl
+# The design file whose bench runs are traced
+PORT_DESIGN ?= designs/qte_top.json
 PORT_PERIOD := +period_ns=8.695
 
 # The layout's netlists drive scan_out from their chains, where the RTL ties
@@ -143,7 +145,7 @@ check-ports: $(SKY130_MACROS:%=$(CHECK_DIR)/models/%.v) \
 	@$(call check_inputs,$(foreach build,$(PORT_BUILDS),$(SOURCES_$(build))))
 	@rm -rf $(PORT_COPY) && mkdir -p $(PORT_COPY) && cp --parents $(TOP_RTL) $(BENCH_FILES) $(PORT_COPY)
 	@$(PYTHON) -c 'import json; \
-		[print(p) for p in json.load(open("designs/qte_top.json"))["bench"]["plusargs"]]' \
+		[print(p) for p in json.load(open("$(PORT_DESIGN)"))["bench"]["plusargs"]]' \
 		> $(CHECK_DIR)/ports/runs.txt
 	@status=0; run=0; while read -r args; do run=$$((run + 1)); \
 		$(foreach build,$(PORT_BUILDS),$(call port_trace,$(build),run$$run,$$args);) \

@@ -3,17 +3,21 @@
 # files that integration takes
 
 HANDOFF_DIR ?= $(BUILD)/handoff
+# Folders of the routed top and of its sky130 reference; an ECO names its own
+HANDOFF_TOP ?= $(BUILD)/qte_top
+HANDOFF_REF ?= $(BUILD)/ref_sky130
+level_dir = $(if $(filter qte_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
 TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LEVELS := qte_top qte_trial
 HANDOFF_MODES := func shift
 handoff_edges := west east north south
 handoff_partition := $(BUILD)/qte_trial/qte_trial.lef \
 	$(foreach corner,$(TOP_CORNERS),$(BUILD)/qte_trial/qte_trial_$(corner).lib)
-handoff_spefs = $(foreach corner,$(TOP_CORNERS),$(BUILD)/$(1)/final_$(corner).spef)
+handoff_spefs = $(foreach corner,$(TOP_CORNERS),$(call level_dir,$(1))/final_$(corner).spef)
 handoff_lef := $(HANDOFF_DIR)/qte_top.lef
 handoff_pins := $(foreach edge,$(handoff_edges),$(HANDOFF_DIR)/qte_top_pins_$(edge).txt)
 handoff_libs := $(foreach corner,$(TOP_CORNERS),$(HANDOFF_DIR)/qte_top_$(corner).lib)
-handoff_env = $(call layout_env,qte_top) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_env = $(call layout_env,qte_top) OUT_DIR=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The constraints and their check run in OpenROAD's timer.
 STA_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -23,22 +27,22 @@ HANDOFF_TIMER = $(STA_RUN)
 
 # Views of the top, redone when the routed top, the partition's views, the
 # scripts or the top's settings and constraints change
-$(BUILD)/qte_top/handoff.digest: $(BUILD)/qte_top/final.odb $(call handoff_spefs,qte_top) \
+$(HANDOFF_TOP)/handoff.digest: $(HANDOFF_TOP)/final.odb $(call handoff_spefs,qte_top) \
 		$(handoff_partition) FORCE
-	$(call digest,$(BUILD)/qte_top/final.odb $(call handoff_spefs,qte_top) $(handoff_partition) \
+	$(call digest,$(HANDOFF_TOP)/final.odb $(call handoff_spefs,qte_top) $(handoff_partition) \
 		flow/handoff.tcl flow/handoff_timing.tcl $(common_qte_top),$(TOOL_VERSIONS) $(TOP_CORNERS))
 
-$(handoff_lef) $(handoff_pins) &: $(BUILD)/qte_top/handoff.digest
+$(handoff_lef) $(handoff_pins) &: $(HANDOFF_TOP)/handoff.digest
 	@mkdir -p $(HANDOFF_DIR)
-	$(handoff_env) $(layout_run) flow/handoff.tcl > $(BUILD)/qte_top/handoff.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/qte_top/handoff.log; exit 1; }
+	$(handoff_env) $(layout_run) flow/handoff.tcl > $(HANDOFF_TOP)/handoff.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_TOP)/handoff.log; exit 1; }
 
 # One session a corner, so that each view keeps its own corner's delays
-$(handoff_libs): $(HANDOFF_DIR)/qte_top_%.lib: $(BUILD)/qte_top/handoff.digest
+$(handoff_libs): $(HANDOFF_DIR)/qte_top_%.lib: $(HANDOFF_TOP)/handoff.digest
 	@mkdir -p $(HANDOFF_DIR)
 	$(handoff_env) CORNERS=$* $(layout_run) flow/handoff_timing.tcl \
-		> $(BUILD)/qte_top/handoff_$*.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/qte_top/handoff_$*.log; exit 1; }
+		> $(HANDOFF_TOP)/handoff_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_TOP)/handoff_$*.log; exit 1; }
 
 # Self-contained constraints, one file a level, mode and corner
 # Each is timed on the level's routed netlist and that corner's parasitics,
@@ -49,21 +53,24 @@ handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib \
 	$(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_$(subst m40C,m55C,$(2)).lib) \
 	$(if $(filter qte_top,$(1)),$(BUILD)/qte_trial/qte_trial_$(2).lib)
 
-$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/handoff_sdc.digest): $(BUILD)/%/handoff_sdc.digest: \
-		$(BUILD)/%/final.v FORCE
-	$(call digest,$(BUILD)/$*/final.v $(call handoff_spefs,$*) \
-		$(foreach corner,$(TOP_CORNERS),$(call handoff_liberty,$*,$(corner))) \
-		constraints/$*.sdc $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) \
-		flow/handoff_sdc.tcl,$(STA_RUN))
+define handoff_sdc_digest
+$(call level_dir,$(1))/handoff_sdc.digest: $(call level_dir,$(1))/final.v FORCE
+	$$(call digest,$(call level_dir,$(1))/final.v $(call handoff_spefs,$(1)) \
+		$(foreach corner,$(TOP_CORNERS),$(call handoff_liberty,$(1),$(corner))) \
+		constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+		flow/handoff_sdc.tcl,$$(STA_RUN))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_digest,$(level))))
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_sdc.digest
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(call level_dir,$(1))/handoff_sdc.digest
 	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc NETLIST=$(BUILD)/$(1)/final.v \
-		SPEF=$(BUILD)/$(1)/final_$(3).spef LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" \
-		OUTPUT=$$@ $$(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log 2>&1 \
-		|| { rm -f $$@; tail -n 20 $(BUILD)/$(1)/handoff_sdc_$(2)_$(3).log; exit 1; }
+	LEVEL=$(1) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc NETLIST=$(call level_dir,$(1))/final.v \
+		SPEF=$(call level_dir,$(1))/final_$(3).spef LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" \
+		OUTPUT=$$@ $$(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(call level_dir,$(1))/handoff_sdc_$(2)_$(3).log 2>&1 \
+		|| { rm -f $$@; tail -n 20 $(call level_dir,$(1))/handoff_sdc_$(2)_$(3).log; exit 1; }
 
 handoff_sdcs += $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc
 endef
@@ -82,12 +89,12 @@ $(HANDOFF_DIR)/$(1): $(2) FORCE
 handoff_copies += $(HANDOFF_DIR)/$(1)
 endef
 
-$(eval $(call handoff_copy,qte_top.gds,$(BUILD)/qte_top/final.gds))
-$(eval $(call handoff_copy,qte_top.v,$(BUILD)/qte_top/final.v))
-$(eval $(call handoff_copy,qte_top_sky130.v,$(BUILD)/ref_sky130/synth.v))
+$(eval $(call handoff_copy,qte_top.gds,$(HANDOFF_TOP)/final.gds))
+$(eval $(call handoff_copy,qte_top.v,$(HANDOFF_TOP)/final.v))
+$(eval $(call handoff_copy,qte_top_sky130.v,$(HANDOFF_REF)/synth.v))
 $(eval $(call handoff_copy,qte_trial.v,$(BUILD)/qte_trial/final.v))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TOP_CORNERS), \
-	$(eval $(call handoff_copy,$(level)_$(corner).spef,$(BUILD)/$(level)/final_$(corner).spef))))
+	$(eval $(call handoff_copy,$(level)_$(corner).spef,$(call level_dir,$(level))/final_$(corner).spef))))
 $(foreach view,$(notdir $(handoff_partition)),$(eval $(call handoff_copy,$(view),$(BUILD)/qte_trial/$(view))))
 
 # Integration reads the whole folder, so a file that the hand-off no longer
@@ -104,7 +111,7 @@ handoff: $(handoff_files)
 # on the same netlist and parasitics. Each case is a reference session and a
 # hand-off session, and the check never rebuilds the hand-off.
 HANDOFF_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+HANDOFF_CHECK_DIR ?= $(BUILD)/checks/handoff
 
 # $(call handoff_timing,LEVEL,MODE,CORNER)
 define handoff_timing
