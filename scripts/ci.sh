@@ -29,6 +29,11 @@ step signoff-top-function signoff run signoff/qte_top.toml -j 8 \
 step signoff-trial-function signoff run signoff/qte_trial.toml -j 8 \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_trial"
 
+# The same on release 1.1's patched copy of the top's RTL and bench
+step eco-sources make eco-src
+step signoff-eco-function signoff run signoff/qte_top_eco.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_top_eco"
+
 # The partition through global placement, then its placed netlist
 step synth make synth
 step place-trial make place-trial
