@@ -62,11 +62,13 @@ lint_rtl = $(SYNTH_TOOL) lint --rules chip --empty-blackboxes --top $(1) \
 	--ours $(BUILD)/lint/ihp_cells.v $(addprefix --ours ,$(IHP_SRAM_MODELS)) $(2)
 
 # Bench: one simulator run for each entry of the design's plusargs
-# $(call run_bench,NAME,ARGS) writes $(BUILD)/bench/NAME.log
+# $(call run_bench,NAME,ARGS) writes $(BENCH_DIR)/NAME.log
+# The SRAM models print timing-check warnings after the bench's verdict in
+# a zero-delay run, so the verdict line is looked for anywhere in the log.
 run_bench = $(SIMULATOR) sim --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
 	$(IHP_MODELS) $(TOP_RTL) $(BENCH_FILES) $(2) +period_ns=8.695 \
-	> $(BUILD)/bench/$(1).log 2>&1; \
-	tail -n 1 $(BUILD)/bench/$(1).log | grep -q '^BENCH PASS'
+	> $(BENCH_DIR)/$(1).log 2>&1 \
+	&& grep -q '^BENCH PASS' $(BENCH_DIR)/$(1).log && ! grep -q '^BENCH FAIL' $(BENCH_DIR)/$(1).log
 
 # Equivalence of a netlist with the RTL, guided by the synthesis stages
 # $(call prove,TOP,NETLIST,STAGES,CLOCKS,FILES)
