@@ -66,15 +66,19 @@ lint: $(BUILD)/lint/ihp_cells.v
 	$(call lint_rtl,qte_trial,$(TRIAL_RTL))
 	$(call lint_rtl,qte_top,$(TOP_RTL))
 
+# The bench of a design file, one simulator run for each of its plusargs
+BENCH_DESIGN ?= designs/qte_top.json
+BENCH_DIR ?= $(BUILD)/bench
+
 bench:
-	@mkdir -p $(BUILD)/bench
+	@mkdir -p $(BENCH_DIR)
 	@$(PYTHON) -c 'import json; \
-		b = json.load(open("designs/qte_top.json"))["bench"] or {}; \
-		[print(p) for p in b.get("plusargs", [])]' > $(BUILD)/bench/runs.txt
+		b = json.load(open("$(BENCH_DESIGN)"))["bench"] or {}; \
+		[print(p) for p in b.get("plusargs", [])]' > $(BENCH_DIR)/runs.txt
 	@status=0; run=0; while read -r args; do run=$$((run + 1)); \
 		if $(call run_bench,run$$run,$$args); then echo "PASS $$args"; \
-		else echo "FAIL $$args ($(BUILD)/bench/run$$run.log)"; status=1; fi; \
-	done < $(BUILD)/bench/runs.txt; exit $$status
+		else echo "FAIL $$args ($(BENCH_DIR)/run$$run.log)"; status=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; exit $$status
 
 # Layout, from flow/layout.mk; the partition is placed and routed first
 FINAL_DEF_qte_trial ?= $(BUILD)/qte_trial/final.def

@@ -15,7 +15,7 @@ ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_HANDOFF_DIR := $(BUILD)/handoff-1.1
 
-.PHONY: eco-src eco-synth eco eco-handoff eco-checks signoff-qte_top_eco \
+.PHONY: eco-src eco-synth eco eco-handoff eco-checks signoff-qte_top_eco eco-bench eco-bench-release-1.0 \
 	check-eco-ports check-eco-rtl-identity check-eco-handoff-pins check-eco-handoff-timing
 
 # Patched sources
@@ -122,7 +122,29 @@ check-eco-rtl-identity: $(ECO_SRC)/applied
 		--recorded sky130:$(abspath $(ECO_DIR)/ref_sky130/synth.digest) \
 		--recorded partition:$(abspath $(BUILD)/qte_trial/synth.digest)
 
-eco-checks: check-eco-rtl-identity check-eco-ports check-eco-handoff-pins check-eco-handoff-timing
+# The patched bench in the simulator, on the patched RTL, where every run
+# must pass, and on release 1.0's RTL, where the bounds check must miss in
+# every run and the check of the decision by value in scale_order
+ECO_BENCH_VARS := BENCH_DESIGN=$(ECO_DESIGN) BENCH_FILES="$(ECO_BENCH_FILES)"
+
+eco-bench: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory bench $(ECO_BENCH_VARS) BENCH_DIR=$(ECO_DIR)/bench TOP_RTL="$(ECO_TOP_RTL)"
+
+eco-bench-release-1.0: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory bench $(ECO_BENCH_VARS) BENCH_DIR=$(ECO_DIR)/bench-1.0 \
+		> $(ECO_DIR)/bench-1.0.log 2>&1 && { echo "FAIL the patched bench passes release 1.0's RTL"; exit 1; }; \
+	status=0; run=0; while read -r args; do run=$$((run + 1)); log=$(ECO_DIR)/bench-1.0/run$$run.log; \
+		misses=$$(grep -c '^BOUNDS' $$log); choices=$$(grep -c '^CHOICE' $$log); \
+		echo "$$args: $$misses bounds lines, $$choices choice lines on release 1.0's RTL"; \
+		test $$misses -gt 0 || status=1; \
+		case "$$args" in *scale_order*) test $$choices -gt 0 || status=1;; esac; \
+	done < $(ECO_DIR)/bench-1.0/runs.txt; \
+	grep -m 1 -h '^BOUNDS' $(ECO_DIR)/bench-1.0/run1.log; \
+	grep -m 1 -h '^CHOICE' $$(grep -l 'scale_order' $(ECO_DIR)/bench-1.0/run*.log | head -n 1) 2>/dev/null; \
+	exit $$status
+
+eco-checks: eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports check-eco-handoff-pins \
+	check-eco-handoff-timing
 
 # Sign-off of the ECO, after the partition's and the released top's
 signoff-qte_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_DIR)/ref_sky130/synth.v
