@@ -6,7 +6,9 @@ usage: handoff_pins.py FIRST_DIR SECOND_DIR LEVEL
 Compares LEVEL.lef (the macro's SIZE, ORIGIN, CLASS and every PIN block,
 shapes included) and the four pin order files of both folders. The
 obstructions are not compared, since an ECO reroutes wires inside the
-outline. Prints one line for each difference and PINS PASS or PINS FAIL.
+outline, and the antenna figures of a pin, which follow the wires that
+reach it, are listed as notes. Prints one line for each difference and
+PINS PASS or PINS FAIL.
 """
 
 import pathlib
@@ -25,9 +27,12 @@ def abstract(path):
     header = [line.strip() for line in body.split("\n")
               if re.match(r"\s*(CLASS|ORIGIN|SIZE|SYMMETRY|FOREIGN)\b", line)]
     pins = {}
+    antennas = {}
     for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", body, re.M | re.S):
-        pins[match.group(1)] = [line.strip() for line in match.group(2).split("\n") if line.strip()]
-    return header, pins
+        lines = [line.strip() for line in match.group(2).split("\n") if line.strip()]
+        pins[match.group(1)] = [line for line in lines if not line.startswith("ANTENNA")]
+        antennas[match.group(1)] = [line for line in lines if line.startswith("ANTENNA")]
+    return header, pins, antennas
 
 
 def main():
@@ -43,8 +48,9 @@ def main():
         print("PINS FAIL")
         return 1
 
-    header_a, pins_a = abstract(first / f"{level}.lef")
-    header_b, pins_b = abstract(second / f"{level}.lef")
+    header_a, pins_a, antennas_a = abstract(first / f"{level}.lef")
+    header_b, pins_b, antennas_b = abstract(second / f"{level}.lef")
+    notes = [name for name in sorted(set(pins_a) & set(pins_b)) if antennas_a[name] != antennas_b[name]]
     if header_a != header_b:
         faults.append(f"outline or class differs: {header_a} against {header_b}")
     for name in sorted(set(pins_a) | set(pins_b)):
@@ -63,6 +69,8 @@ def main():
         if not rows[0]:
             faults.append(f"pin order of the {edge} edge is empty")
 
+    for name in notes:
+        print(f"PINS note: the antenna figures of {name} differ")
     for fault in faults:
         print(f"PINS {fault}")
     print(f"PINS {'FAIL' if faults else 'PASS'}: {len(pins_a)} pins, outline {' '.join(header_a)}")
