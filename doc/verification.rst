@@ -525,3 +525,120 @@ and on a missing SPEF.
 ``check-flat-timing-placed`` runs the same script on the placed levels with
 parasitics estimated from placement and ideal clocks, which is a trial of
 the script only, since hold is not yet repaired there.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the weighting and the rate decision of the top (the
+specification, sections Quantization and Rate decision). Its RTL, model and
+bench are release 1.0's with the patch in ``eco/`` applied, which make
+builds under ``build/eco/src``, and ``designs/qte_top_eco.json`` names that
+copy. The model and the RTL were wrong together in release 1.0, so a
+comparison of the two could not show either fault. The patched bench
+therefore adds two checks that rest on the standard and on the bench's own
+record of what it sent, not on the model's arithmetic.
+
+The bench keeps a record of the west stream apart from the model: every
+WEIGHT, PICTURE and SCALE word and every coefficient of every taken
+macroblock, with the matrix in force and each candidate's scale code and
+quantiser_scale (its own copy of table 7-6), following the core's resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+   * - Bounds
+     - Every AC level at the east port is rebuilt with the inverse
+       quantizer of clause 7.4.2.3, N = (2L + k) w q, at the quantiser_scale
+       of the header's ``out_scale_code`` and the weight of its position,
+       and D = 32 \|F\| - N must lie within the specification's bounds. A
+       non-zero level must have the sign of its coefficient. Each miss
+       prints a ``BOUNDS`` line. A run fails when it checks no level, or
+       when a macroblock at the port has no record.
+   * - Choice
+     - For every decision, the candidates that hold are taken from the
+       model's projections and limit, and the bench picks by its own
+       quantiser_scales. The header's code must be that candidate's. A miss
+       prints a ``CHOICE`` line.
+
+Each run prints ``FIGURE bounds_checked`` and ``FIGURE choices_checked``.
+A scale code that two candidates hold under different q_scale_types stands
+for both quantiser_scales, and such a macroblock passes if either fits
+every level. That happened twice in the tables run.
+
+The run ``+test=scale_order +seed=11`` writes the scales out of order on
+four channels: descending, shuffled, every quantiser_scale twice under
+different codes and q_scale_types (8 as codes 8 and 4, 56 as 24 and 28),
+and repeated codes. It runs stretches where all candidates hold, where the
+targets let none hold, and where macroblocks are aimed at random
+candidates, rewrites the tables partway, and ends with F = -2048 on weights
+of 1 at q = 32, where X saturates. It fails unless it saw a decision with
+none holding, one with several holding out of order and a tie between
+different codes.
+
+The model's self-test takes its values from the standard's quantizer,
+worked by hand: non-intra F = 8, w = 16, q = 2 gives 4, intra F = 40 gives
+20, intra F = 100 gives 50, non-intra F = 200 at q = 4 gives 50, and
+X(-2048, R(1)) is 65,535. Thirteen cases check the decision by value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Levels checked
+     - Decisions checked
+   * - ``+test=workload +seed=1``
+     - 91,464
+     - 240
+   * - ``+test=hd +seed=2``
+     - 34,074
+     - 90
+   * - ``+test=tables +seed=3``
+     - 69,666
+     - 183, 8 with several holding out of order
+   * - ``+test=extremes +seed=4``
+     - 11,784
+     - 31
+   * - ``+test=rate +seed=5``
+     - 28,578
+     - 75, about 40 with none holding
+   * - ``+test=core_reset +seed=6``
+     - 15,360
+     - 41
+   * - ``+test=link_reset +seed=7``
+     - 13,716
+     - 36
+   * - ``+test=north_hold +seed=8``
+     - 15,246
+     - 40
+   * - ``+test=protocol +seed=9``
+     - 10,278
+     - 27, 4 out of order
+   * - ``+test=rate +seed=10 +period_ns=16``
+     - 28,620
+     - 75, about 43 with none holding
+   * - ``+test=scale_order +seed=11``
+     - 23,238
+     - 61: 16 with none holding, 39 out of order, 30 ties (16 between
+       different codes)
+
+The counts are the simulator's and Verilator's alike, except that the two
+rate runs see one decision more or less with none holding, because the
+allocations cross at other edges.
+
+``make eco-bench`` runs the eleven runs on release 1.1's RTL, where all
+pass. ``make eco-bench-release-1.0`` runs them on release 1.0's RTL and
+passes only if the bounds check misses in every run and the choice check
+in ``scale_order``. It does, with 10,280 misses in the workload run alone
+and these first lines::
+
+    BOUNDS ch 0 mb 801 block 0 pos 1 intra F 139 w 16 q 4 L 17 D 2272 bound -88..120
+    CHOICE ch 0 mb 762: chose code 31, expected candidate 7 code 2 q 4; holding 11111111, q 62 48 32 24 16 12 8 4
+
+Two more copies separate the faults: release 1.1's RTL with release 1.0's
+rate decision passes the bounds check and fails the choice check in
+``scale_order``, ``tables`` and ``protocol``, and release 1.1's RTL without
+the saturation fails the bounds check where X wraps to 0 (F = -2048, w = 1,
+q = 32, L = 0). The self-test fails with either old rule put back into a
+copy of the model.
