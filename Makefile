@@ -155,7 +155,8 @@ OWN_CHECKS ?= checks
 # netlists of the layout.
 SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
-	$(OWN_CHECKS) check-eco-rtl-identity check-eco-ports check-eco-handoff-pins
+	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
+	check-eco-handoff-pins
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 signoff:
