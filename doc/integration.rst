@@ -442,9 +442,10 @@ Firmware sets up a channel in this order:
    again. The block does not track which matrices have been written.
 2. One PICTURE word, with the DC precision, q_scale_type, intra_vlc_format
    and the two matrix numbers.
-3. Eight SCALE words, candidate 0 the finest. They must follow the PICTURE
-   word, because each takes its quantiser_scale from the q_scale_type in
-   force when it is written.
+3. Eight SCALE words, in any order from release 1.1 on (release 1.0 needs
+   candidate 0 the finest). They must follow the PICTURE word, because each
+   takes its quantiser_scale from the q_scale_type in force when it is
+   written.
 4. TARGET, FULLNESS and DRAIN, each right after the STAGE word that carries
    its upper bits. There is one staging register for all channels.
 
@@ -593,3 +594,37 @@ What the block does not do
 * It does not remove a complexity message that is sent twice after a link
   reset.
 * It has no memory test port, and the SRAMs are not on the scan chains.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on release 1.0's routed top. Two things
+change, both inside the top (the design review, findings RR-1 and RR-2):
+
+* The weighting forms X at the size that the standard's inverse quantizer
+  needs, so every AC level is twice what release 1.0 sent, within rounding,
+  and a decoder rebuilds each coefficient at its own size. The intra DC
+  levels are unchanged.
+* The rate decision picks the candidate with the finest quantiser_scale
+  that holds the buffer on target, whatever order firmware wrote the
+  scales in, and the coarsest when none holds. Firmware that writes
+  candidate 0 the finest sees the same decisions as before, but with the
+  new level sizes the bit counts, and so the decisions, differ from release
+  1.0's.
+
+For integration nothing else changes. The pins, their shapes, layers and
+order, the outline and the port budgets are release 1.0's, and
+``checks/handoff_pins.py`` holds the abstract and the pin order to them.
+Only the antenna figures of ``out_scale_code[1]`` and ``scan_in[19]`` in
+the LEF differ, since the ECO routed wires near them. The clock trees are
+untouched, so the clock insertion delays above still hold. The partition,
+its views and its GDS are release 1.0's.
+
+``make eco-handoff`` writes release 1.1's views into
+``build/handoff-1.1``, with the same files as ``build/handoff``: the top's
+GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and corner,
+netlists (the sky130 reference built from the patched RTL) and pin order
+are the ECO's, and the partition's files are copied from release 1.0.
+``make check-eco-handoff-timing`` times them as ``make
+check-handoff-timing`` does.
+

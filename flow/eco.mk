@@ -16,7 +16,7 @@ ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_HANDOFF_DIR := $(BUILD)/handoff-1.1
 
 .PHONY: eco-src eco-synth eco eco-handoff eco-checks signoff-qte_top_eco eco-bench eco-bench-release-1.0 \
-	check-eco-ports check-eco-rtl-identity check-eco-handoff-pins check-eco-handoff-timing
+	check-eco-ports check-eco-rtl-identity check-eco-handoff-pins check-eco-handoff-timing check-eco-own
 
 # Patched sources
 $(ECO_DIR)/src.digest: FORCE
@@ -107,11 +107,8 @@ check-eco-handoff-timing:
 # against the synthesized and routed IHP netlists and the patched RTL,
 # through every run of the patched bench, and the RTL identity of the copy
 check-eco-ports: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory check-ports CHECK_DIR=$(BUILD)/checks/eco PORT_DESIGN=$(ECO_DESIGN) \
-		TOP_RTL="$(ECO_TOP_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-		NETLISTS_ihp="$(ECO_TOP)/synth.v $(BUILD)/qte_trial/synth.v" \
-		NETLISTS_sky130=$(ECO_DIR)/ref_sky130/synth.v LAYOUT_DB_qte_top=$(ECO_TOP)/final.odb \
-		LAYOUT_DB_qte_trial=$(BUILD)/qte_trial/final.odb PORT_BUILDS='sky130 ihp rtl layout'
+	$(MAKE) --no-print-directory check-ports $(ECO_CHECK_VARS) PORT_DESIGN=$(ECO_DESIGN) \
+		BENCH_FILES="$(ECO_BENCH_FILES)" PORT_BUILDS='sky130 ihp rtl layout'
 
 # The copy is checked from its own root, where its paths read as the
 # project's do.
@@ -143,8 +140,22 @@ eco-bench-release-1.0: $(ECO_SRC)/applied
 	grep -m 1 -h '^CHOICE' $$(grep -l 'scale_order' $(ECO_DIR)/bench-1.0/run*.log | head -n 1) 2>/dev/null; \
 	exit $$status
 
+# The project's own checks on release 1.1: four-state simulation of the
+# patched RTL and netlists, scan shift through the ECO's chains, flat timing
+# of the ECO's top with the partitions, and the stricter antenna check of
+# its GDS, each in build/checks/eco
+ECO_CHECK_VARS := CHECK_DIR=$(BUILD)/checks/eco TOP_RTL="$(ECO_TOP_RTL)" \
+	NETLISTS_ihp="$(ECO_TOP)/synth.v $(BUILD)/qte_trial/synth.v" NETLISTS_sky130=$(ECO_DIR)/ref_sky130/synth.v \
+	LAYOUT_DB_qte_top=$(ECO_TOP)/final.odb LAYOUT_DB_qte_trial=$(BUILD)/qte_trial/final.odb \
+	FLAT_NETLIST_qte_top=$(ECO_TOP)/final.v FLAT_SPEF_qte_top=$(ECO_TOP)/final.spef \
+	FLAT_SPEF_qte_top_slow=$(ECO_TOP)/final_slow_1p08V_125C.spef \
+	FLAT_SPEF_qte_top_fast=$(ECO_TOP)/final_fast_1p32V_m40C.spef ANTENNA_GDS_qte_top=$(ECO_TOP)/final.gds
+
+check-eco-own: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -k check-xcheck check-scan check-flat-timing check-antenna $(ECO_CHECK_VARS)
+
 eco-checks: eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports check-eco-handoff-pins \
-	check-eco-handoff-timing
+	check-eco-handoff-timing check-eco-own
 
 # Sign-off of the ECO, after the partition's and the released top's
 signoff-qte_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_DIR)/ref_sky130/synth.v
