@@ -316,8 +316,9 @@ E = floor(3w / 2) + floor(w * q / 4) for the fixed-point error:
      - -(cw + E) <= D <= 2wq - cw + E
 
 At L = 2047 only the lower bound holds, because of the clip. A non-zero
-level has the sign of its coefficient. The bounds were checked for every
-magnitude, weight and quantiser_scale.
+level has the sign of its coefficient. ``scripts/quant_bounds.py`` checks
+the bounds for every magnitude, weight and quantiser_scale, 43,868,160
+levels in all, and finds 35,494,124 of release 1.0's levels outside them.
 
 Intra DC, once for all candidates, with p the channel's intra_dc_precision:
 

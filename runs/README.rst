@@ -177,6 +177,38 @@ first column.
      - 0
      - as above
      - 11,369 and 17,635
+   * - `ECO trials`_
+     - qte_top, release 1.1
+     - first ECO on release 1.0's routed top, decision as a tree of picks,
+       new cells beside their first pin
+     - -7.744
+     - not read
+     - +0.029
+     - 562 at the incremental route
+     - 0
+     - not read
+     - 13,833 at synthesis
+   * - `ECO trials`_
+     - qte_top, release 1.1
+     - the same, new cells placed by timing with the rest locked
+     - -1.375 (router)
+     - -52.4 (router)
+     - +0.104 (router)
+     - 213 at the incremental route
+     - 0
+     - 872 cells added, 233 removed
+     - 13,833 at synthesis
+   * - `ECO trials`_
+     - qte_top, release 1.1
+     - the committed stage: orders beside the projections, placement by
+       timing, 1,003 cells added, 135 removed, 21 resized and moved
+     - +0.745
+     - 0
+     - +0.031
+     - 0 at the end
+     - 0
+     - 1,003 cells added, 135 removed
+     - 13,992 at synthesis
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -190,6 +222,7 @@ runs' size check and the reference build record.
 .. _sign-off: 2026-12-21-signoff.rst
 .. _closure layouts: 2026-12-21-closure.rst
 .. _release: 2026-12-21-release.rst
+.. _ECO trials: 2026-12-21-eco.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
