@@ -620,6 +620,38 @@ the LEF differ, since the ECO routed wires near them. The clock trees are
 untouched, so the clock insertion delays above still hold. The partition,
 its views and its GDS are release 1.0's.
 
+The whole sign-off of release 1.1's top (runs/2026-12-22-release-1.1.rst)
+gives these figures beside release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, slow corner
+     - +1.247 ns
+     - +0.745 ns
+   * - Hold slack, fast corner
+     - +0.030 ns
+     - +0.033 ns
+   * - Mean clock arrival of ``clk_core``, slow, typical, fast
+     - 2.279, 1.452, 0.992 ns
+     - 2.281, 1.453, 0.992 ns
+   * - Clock skew, port registers from the mean
+     - 0.209, 0.057 ns
+     - 0.208, 0.056 ns
+   * - Power on the workload, typical corner
+     - 89.71 mW
+     - 89.73 mW
+   * - Static IR drop of the top
+     - 0.086%
+     - 0.087%
+
+Setup is lower because the new decision has a longer path from the bit
+totals to the decision register, inside the top. No port path changed.
+The slow-corner power was not measured again for release 1.1.
+
 ``make eco-handoff`` writes release 1.1's views into
 ``build/handoff-1.1``, with the same files as ``build/handoff``: the top's
 GDS, LEF, Liberty and SPEF of each corner, SDC of each mode and corner,

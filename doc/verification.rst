@@ -642,3 +642,39 @@ rate decision passes the bounds check and fails the choice check in
 the saturation fails the bounds check where X wraps to 0 (F = -2048, w = 1,
 q = 32, L = 0). The self-test fails with either old rule put back into a
 copy of the model.
+
+Sign-off's draw over the top's RTL is the same for release 1.1 as for
+release 1.0, since the patch leaves the drawn lines in place, and so are
+its verdicts: 29 of 30 caught (one more was proved equivalent and two were
+set aside by rule, and each was drawn again) and 18 of 20 in control logic,
+against bars of 26 and 14. Line coverage is
+99.6% and branch coverage 97.5%. No mutant fell in the changed weighting
+or decision. The three survivors, with what was found for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Finding
+   * - 2
+     - ``qte_link.sv`` line 109: the link loads a message on any
+       ``message_seen``, not only when idle and armed
+     - A second request while a message is held needs a core reset shorter
+       than the specification allows, so no legal stimulus reaches it.
+   * - 94
+     - ``qte_trial.sv`` line 205 in ``u_trial2``: the lane clocks never
+       close
+     - Every lane register is qualified by its valid bits, so the lanes
+       only run idle. With the change in all four partitions, the workload,
+       protocol and core reset runs still pass in the simulator. Only power
+       differs, and no port check can see it.
+   * - 101
+     - ``qte_trial.sv`` line 171 in ``u_trial1``: ``mb_last_q3`` stuck at 1
+     - The partition's output register then loads every edge and
+       ``bits_valid`` stays high. The top reads the totals only in its
+       decision step, where they are right, so no port differs. The rate
+       controller's assertion that totals arrive only in that step fails at
+       once in the project's simulator (with the change in all four
+       partitions, workload run), but sign-off's mutant runs do not count
+       it.
