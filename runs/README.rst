@@ -209,6 +209,17 @@ first column.
      - 0
      - 1,003 cells added, 135 removed
      - 13,992 at synthesis
+   * - `release 1.1`_
+     - qte_trial, qte_top, qte_top_eco
+     - whole sign-off with ``--record`` of all three from a clean checkout
+       of 4d445c3, three times SIGNOFF PASS
+     - +1.613, +1.247, +0.745
+     - 0
+     - +0.080, +0.030, +0.033
+     - 0
+     - 0
+     - 366,930 at the ECO's top
+     - 11,369, 17,635, 18,503
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -223,13 +234,15 @@ runs' size check and the reference build record.
 .. _closure layouts: 2026-12-21-closure.rst
 .. _release: 2026-12-21-release.rst
 .. _ECO trials: 2026-12-21-eco.rst
+.. _release 1.1: 2026-12-22-release-1.1.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
 .. _project checks: 2026-12-21-checks.rst
 
-Layout pictures and short excerpts of the sign-off reports of the release
-run are in ``2026-12-21-release/``, and those of the earlier sign-off in
+Layout pictures and short excerpts of the sign-off reports of release 1.1's
+run are in ``2026-12-22-release-1.1/``, those of release 1.0's run in
+``2026-12-21-release/``, and those of the earlier sign-off in
 ``2026-12-21-layout/`` and ``2026-12-21-signoff/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main
 figures that sign-off's record check compares later runs with.
