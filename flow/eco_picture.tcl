@@ -6,14 +6,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source [file join $flow_dir top settings.tcl]
 
-read_lef $::env(CELL_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(CELL_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach block $blocks {
-    read_lef $::env(BLOCK_DIR)/$block/$block.lef
-}
+source [file join $flow_dir read_views.tcl]
 read_def $out_dir/final.def
 
 set changes [open $::env(CHANGES)]

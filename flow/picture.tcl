@@ -5,14 +5,7 @@ set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 
-read_lef $::env(CELL_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(CELL_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach block $blocks {
-    read_lef $::env(BLOCK_DIR)/$block/$block.lef
-}
+source [file join $flow_dir read_views.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_def $out_dir/$stage.def
 

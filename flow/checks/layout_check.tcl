@@ -8,14 +8,7 @@ set out_dir $::env(OUT_DIR)
 source [file join $flow_dir outline.tcl]
 source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 
-read_lef $::env(CELL_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(CELL_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach name $blocks {
-    read_lef $::env(BLOCK_DIR)/$name/$name.lef
-}
+source [file join $flow_dir read_views.tcl]
 read_db $out_dir/place.odb
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
