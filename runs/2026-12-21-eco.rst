@@ -117,6 +117,11 @@ The ECO as committed
     [INFO DRT-9903] check_drc: 0 violations.
     eco cells: 1003 added, 135 removed, 21 resized, 21 moved (fill cells aside)
 
+Antennas are cured as the router routes: the changed nets got metal
+jumpers on two nets, and its check then found none (``ANT-0002``: 0 net
+violations). Sign-off's antenna check and the project's stricter
+check of the GDS pass on the result.
+
 The 21 resized cells are also the 21 moved ones: the netlist update gave
 names of removed gates to new gates elsewhere. No other cell moved or
 changed size, and no decap cell was touched, so the decap count stays
