@@ -678,3 +678,8 @@ or decision. The three survivors, with what was found for each:
        once in the project's simulator (with the change in all four
        partitions, workload run), but sign-off's mutant runs do not count
        it.
+
+With the release bars the draw counts the equivalent mutant 23 (a bit of
+the picture type comparison in ``qte_complexity.sv``, which the recorded
+runs prove equivalent and draw again) as a survivor, so release 1.1's top
+scores 28 of 30 there, as release 1.0's top did in its own release run.

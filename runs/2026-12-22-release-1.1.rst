@@ -9,8 +9,9 @@ and of release 1.0's top with ``--record``, then applied the patch in
 ``eco/``, synthesized the patched top and its sky130 reference, ran the ECO
 stage on the top's final database, wrote release 1.1's hand-off views and
 ran the whole sign-off of ``qte_top_eco`` with ``--record``, and ended with
-the project's own checks of both releases. All three sign-offs ended in
-SIGNOFF PASS::
+the project's own checks of both releases. ``make release`` then applied
+the release bars to all three, and every one of the six sign-offs ended in
+SIGNOFF PASS. The recorded runs::
 
     SIGNOFF PASS qte_trial: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS qte_top: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -319,8 +320,39 @@ chains).
 Release bars
 ------------
 
-``make release`` was started on the same build right after ``make
-signoff`` ended, with the three configurations in turn.
+``make release`` ran on the same build right after ``make signoff``, the
+three configurations in turn with the release bars, and all three passed
+(71 minutes in all)::
+
+    SIGNOFF PASS qte_trial: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS qte_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS qte_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Each compared its figures with the rows that the recorded runs had just
+written (the check ``record``: 16, 18 and 20 figures) and counted only the
+top-level testbench for mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught, all and control
+     - qte_trial
+     - qte_top
+     - qte_top_eco
+   * - recorded run
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - release bars
+     - 28 of 30, 14 of 20
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+At the ECO's release bars mutant 23 (a bit of the picture type comparison
+in ``qte_complexity.sv``) survives, which the recorded run had proved
+equivalent and drawn again. Release 1.0's own release run had the same
+survivor at the top. The excerpts of the release runs are the
+``*.release.txt`` files in ``2026-12-22-release-1.1/``.
 
 Not run or not checked
 ----------------------

@@ -212,7 +212,8 @@ first column.
    * - `release 1.1`_
      - qte_trial, qte_top, qte_top_eco
      - whole sign-off with ``--record`` of all three from a clean checkout
-       of 4d445c3, three times SIGNOFF PASS
+       of 4d445c3, then the release bars on all three, six times SIGNOFF
+       PASS
      - +1.613, +1.247, +0.745
      - 0
      - +0.080, +0.030, +0.033
