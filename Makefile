@@ -149,14 +149,15 @@ release:
 OWN_CHECKS ?= checks
 
 # The whole run, stage by stage, release 1.0 and then the ECO of release
-# 1.1, with each stage's wall time in $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
-# goes on, so one run shows every miss; the run fails at the end.
+# 1.1, with each stage's wall time in $(BUILD)/signoff_stages.txt. A stage
+# that fails is listed and the run goes on, so one run shows every miss;
+# the run fails at the end.
 # The own checks read the routed databases, and the port traces include the
 # netlists of the layout.
 SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
-	check-eco-handoff-pins
+	check-eco-handoff-pins check-eco-own
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 signoff:

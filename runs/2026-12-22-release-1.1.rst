@@ -366,6 +366,7 @@ Not run or not checked
   four-state on the RTL, IHP, sky130 and routed netlists, every chain
   shifted, flat setup +0.744 ns and hold +0.052 ns (fast) in the
   functional mode with no violation in either mode, and no antenna finding.
+  It is a stage of ``make signoff`` from the commit after 1fc4998 on.
 * The slow-corner power was not measured again for release 1.1.
 * Metal density is not checked, and the SRAMs are black boxes to DRC and
   LVS, as in release 1.0.

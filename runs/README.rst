@@ -210,6 +210,19 @@ first column.
      - 1,003 cells added, 135 removed
      - 13,992 at synthesis
    * - `release 1.1`_
+     - qte_top_eco
+     - first whole sign-off of the ECO in the development build (dffd16e's
+       stage, same database as the release), stopped: LVS failed on a
+       partition whose sign-off in that build was older than its GDS, and
+       DRC then ran inside the partition for over an hour
+     - +0.745
+     - 0
+     - +0.033
+     - 0
+     - not finished
+     - as below
+     - 18,503
+   * - `release 1.1`_
      - qte_trial, qte_top, qte_top_eco
      - whole sign-off with ``--record`` of all three from a clean checkout
        of 4d445c3, then the release bars on all three, six times SIGNOFF
