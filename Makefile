@@ -12,7 +12,7 @@ IHP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: all synth ref lint bench layout early equiv signoff release ci FORCE \
+.PHONY: all synth ref lint bench layout early equiv signoff signoff-2.0 release ci FORCE \
 	$(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
 	$(addprefix signoff-,$(LEVELS))
 
@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/grade.mk
 include checks/checks.mk
 
 # Synthesis
@@ -143,31 +144,41 @@ release:
 	signoff run signoff/qte_trial.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_trial.release
 	signoff run signoff/qte_top.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top.release
 	signoff run signoff/qte_top_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top_eco.release
+	$(MAKE) --no-print-directory grade-release
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
 OWN_CHECKS ?= checks
 
-# The whole run, stage by stage, release 1.0 and then the ECO of release
-# 1.1, with each stage's wall time in $(BUILD)/signoff_stages.txt. A stage
-# that fails is listed and the run goes on, so one run shows every miss;
-# the run fails at the end.
+# The whole run, stage by stage, release 1.0, the ECO of release 1.1 and
+# the 135 MHz grade of release 2.0, with each stage's wall time in
+# $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
+# goes on, so one run shows every miss; the run fails at the end.
+# make signoff-2.0 runs the grade's stages alone, with what they need of the
+# earlier releases built on the way.
 # The own checks read the routed databases, and the port traces include the
 # netlists of the layout.
 SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
-	check-eco-handoff-pins check-eco-own
+	check-eco-handoff-pins check-eco-own $(GRADE_STAGES)
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
-signoff:
+# $(call run_stages,STAGES,LIST)
+define run_stages
 	@mkdir -p $(BUILD)
-	@echo "# stage seconds result ($$(git rev-parse --short HEAD 2>/dev/null), $$(date -u +%FT%TZ))" \
-		> $(BUILD)/signoff_stages.txt
-	@status=0; for stage in $(SIGNOFF_STAGES); do start=$$(date +%s); \
+	@echo "# stage seconds result ($$(git rev-parse --short HEAD 2>/dev/null), $$(date -u +%FT%TZ))" > $(2)
+	@status=0; for stage in $(1); do start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$stage $(SIGNOFF_MAKE_VARS); then result=pass; \
 		else result=FAIL; status=1; fi; \
-		echo "$$stage $$(( $$(date +%s) - start )) $$result" >> $(BUILD)/signoff_stages.txt; \
-	done; cat $(BUILD)/signoff_stages.txt; exit $$status
+		echo "$$stage $$(( $$(date +%s) - start )) $$result" >> $(2); \
+	done; cat $(2); exit $$status
+endef
+
+signoff:
+	$(call run_stages,$(SIGNOFF_STAGES),$(BUILD)/signoff_stages.txt)
+
+signoff-2.0:
+	$(call run_stages,$(GRADE_STAGES),$(BUILD)/signoff_stages_2.0.txt)
 
 all: signoff

@@ -59,13 +59,16 @@ proc drives_clock {inst} {
 }
 
 # Class of one cell
-# Fill, decap, tap, diode and tie cells go by their master, whatever made
-# them. Every other cell is either in the synthesized netlist or named by
-# the stage that added it.
+# Spare cells go by their name, ties included. Fill, decap, tap, diode and
+# tie cells go by their master, whatever made them. Every other cell is
+# either in the synthesized netlist or named by the stage that added it.
 proc classify {inst} {
     set master [$inst getMaster]
     set cell [$master getName]
     set name [plain [$inst getName]]
+    if {[string match spare_* $name]} {
+        return spare
+    }
     switch -glob -- $cell {
         sg13g2_decap_* { return decap }
         sg13g2_fill_* { return fill }
@@ -119,6 +122,7 @@ set classes {
     port            "port buffers"
     scan            "scan chain buffers"
     tie             "tie cells"
+    spare           "spare cells"
     diode_router    "antenna diodes, router"
     diode_partition "antenna diodes, partition pins"
     tap             "tap cells"

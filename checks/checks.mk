@@ -170,6 +170,8 @@ FLAT_SPEF_VARIABLES = $(foreach level,qte_top qte_trial,$(foreach corner,slow fa
 	$(if $(filter qte_top,$(level)),TOP,PARTITION)_SPEF_$(corner)=$(FLAT_SPEF_$(level)_$(corner))))
 FLAT_TIMER ?= $(ROUTER_RUN)
 FLAT_MODES := func shift
+# Functional constraints of the top, where a grade names its own file
+FLAT_CONSTRAINTS_func ?=
 FLAT_CORNERS := slow fast
 
 # $(call flat_timing,DIRECTORY,TOP NETLIST,TOP SPEF,PARTITION NETLIST,PARTITION SPEF,TREE BUILT)
@@ -177,6 +179,7 @@ flat_timing = mkdir -p $(1); status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		CORNER=$$corner MODE=$$mode TOP_NETLIST=$(strip $(2)) TOP_SPEF=$(strip $(3)) \
 		PARTITION_NETLIST=$(strip $(4)) PARTITION_SPEF=$(strip $(5)) $(FLAT_SPEF_VARIABLES) \
+		CONSTRAINTS_func=$(FLAT_CONSTRAINTS_func) \
 		CLOCK_TREE_BUILT=$(strip $(6)) CELL_LIB_DIR=$(PLATFORM_DIR)/lib $(FLAT_TIMER) checks/flat_timing.tcl \
 		> $(1)/$$mode.$$corner.log 2>&1; \
 		grep -h '^FLAT [a-z]* [a-z]* setup' $(1)/$$mode.$$corner.log \
@@ -247,11 +250,18 @@ CELL_LEVELS := qte_trial qte_top
 CELL_STAGE ?= final
 .PHONY: cell-classes
 
+CELL_DB_qte_trial ?= $(BUILD)/qte_trial/$(CELL_STAGE).odb
+CELL_DB_qte_top ?= $(BUILD)/qte_top/$(CELL_STAGE).odb
+CELL_NETLIST_qte_trial ?= $(BUILD)/qte_trial/synth.v
+CELL_NETLIST_qte_top ?= $(BUILD)/qte_top/synth.v
+
 cell-classes:
 	@mkdir -p $(CHECK_DIR)/cells
 	@status=0; for level in $(CELL_LEVELS); do \
 		log=$(CHECK_DIR)/cells/$$level.log; \
-		LEVEL=$$level DATABASE=$(BUILD)/$$level/$(CELL_STAGE).odb NETLIST=$(BUILD)/$$level/synth.v \
+		case $$level in qte_trial) database=$(CELL_DB_qte_trial); netlist=$(CELL_NETLIST_qte_trial);; \
+			*) database=$(CELL_DB_qte_top); netlist=$(CELL_NETLIST_qte_top);; esac; \
+		LEVEL=$$level DATABASE=$$database NETLIST=$$netlist \
 			TABLE=$(CHECK_DIR)/cells/$$level.txt $(ROUTER_RUN) checks/cell_classes.tcl > $$log 2>&1; \
 		awk '/: placed cells by class/ { table = 1 } table || /^CELLS FAIL/' $$log; \
 		grep -q "^CELLS PASS $$level" $$log || { status=1; grep -q '^CELLS' $$log || tail -n 5 $$log; }; \

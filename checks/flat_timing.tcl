@@ -45,7 +45,12 @@ report_parasitic_annotation -report_unannotated
 
 # Constraints of the mode, with propagated clocks once the tree is built
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
-read_sdc constraints/qte_top.$mode.sdc
+# A grade names its own file for a mode whose constraints differ.
+if {[info exists ::env(CONSTRAINTS_$mode)] && $::env(CONSTRAINTS_$mode) ne ""} {
+    read_sdc $::env(CONSTRAINTS_$mode)
+} else {
+    read_sdc constraints/qte_top.$mode.sdc
+}
 
 # Results
 report_checks -path_delay max -group_path_count 10 -format end

@@ -128,9 +128,9 @@ class Level:
             if FLOP.fullmatch(cell):
                 self.flops += 1
                 self.add(pins["SCD"][0], ("flop", instance, pins["Q"][0]))
-            elif BUFFER.fullmatch(cell) or cell == "assign":
+            elif (BUFFER.fullmatch(cell) or cell == "assign") and "X" in pins:
                 self.add(pins["A"][0], ("buffer", instance, pins["X"][0]))
-            elif INVERTER.fullmatch(cell):
+            elif INVERTER.fullmatch(cell) and "Y" in pins:
                 self.add(pins["A"][0], ("inverter", instance, pins["Y"][0]))
             elif cell in modules:
                 child = modules[cell]

@@ -3,21 +3,25 @@
 # files that integration takes
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-# Folders of the routed top and of its sky130 reference; an ECO names its own
+# Folders of the routed top, the routed partition and the sky130 reference;
+# an ECO or a grade names its own
 HANDOFF_TOP ?= $(BUILD)/qte_top
+HANDOFF_PARTITION ?= $(BUILD)/qte_trial
 HANDOFF_REF ?= $(BUILD)/ref_sky130
-level_dir = $(if $(filter qte_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
+level_dir = $(if $(filter qte_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_PARTITION))
+# Constraints of a level and mode, where a grade names other files
+handoff_constraints = $(or $(HANDOFF_SDC_$(1)_$(2)),constraints/$(1).$(2).sdc)
 TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LEVELS := qte_top qte_trial
 HANDOFF_MODES := func shift
 handoff_edges := west east north south
-handoff_partition := $(BUILD)/qte_trial/qte_trial.lef \
-	$(foreach corner,$(TOP_CORNERS),$(BUILD)/qte_trial/qte_trial_$(corner).lib)
+handoff_partition := $(HANDOFF_PARTITION)/qte_trial.lef \
+	$(foreach corner,$(TOP_CORNERS),$(HANDOFF_PARTITION)/qte_trial_$(corner).lib)
 handoff_spefs = $(foreach corner,$(TOP_CORNERS),$(call level_dir,$(1))/final_$(corner).spef)
 handoff_lef := $(HANDOFF_DIR)/qte_top.lef
 handoff_pins := $(foreach edge,$(handoff_edges),$(HANDOFF_DIR)/qte_top_pins_$(edge).txt)
 handoff_libs := $(foreach corner,$(TOP_CORNERS),$(HANDOFF_DIR)/qte_top_$(corner).lib)
-handoff_env = $(call layout_env,qte_top) OUT_DIR=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_env = $(call layout_env,qte_top) OUT_DIR=$(HANDOFF_TOP) HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_ENV_EXTRA)
 
 # The constraints and their check run in OpenROAD's timer.
 STA_RUN ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -30,7 +34,7 @@ HANDOFF_TIMER = $(STA_RUN)
 $(HANDOFF_TOP)/handoff.digest: $(HANDOFF_TOP)/final.odb $(call handoff_spefs,qte_top) \
 		$(handoff_partition) FORCE
 	$(call digest,$(HANDOFF_TOP)/final.odb $(call handoff_spefs,qte_top) $(handoff_partition) \
-		flow/handoff.tcl flow/handoff_timing.tcl $(common_qte_top),$(TOOL_VERSIONS) $(TOP_CORNERS))
+		flow/handoff.tcl flow/handoff_timing.tcl $(common_qte_top) $(HANDOFF_INPUTS_EXTRA),$(TOOL_VERSIONS) $(TOP_CORNERS))
 
 $(handoff_lef) $(handoff_pins) &: $(HANDOFF_TOP)/handoff.digest
 	@mkdir -p $(HANDOFF_DIR)
@@ -51,13 +55,13 @@ $(handoff_libs): $(HANDOFF_DIR)/qte_top_%.lib: $(HANDOFF_TOP)/handoff.digest
 # views.
 handoff_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib \
 	$(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_$(subst m40C,m55C,$(2)).lib) \
-	$(if $(filter qte_top,$(1)),$(BUILD)/qte_trial/qte_trial_$(2).lib)
+	$(if $(filter qte_top,$(1)),$(HANDOFF_PARTITION)/qte_trial_$(2).lib)
 
 define handoff_sdc_digest
 $(call level_dir,$(1))/handoff_sdc.digest: $(call level_dir,$(1))/final.v FORCE
 	$$(call digest,$(call level_dir,$(1))/final.v $(call handoff_spefs,$(1)) \
 		$(foreach corner,$(TOP_CORNERS),$(call handoff_liberty,$(1),$(corner))) \
-		constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+		constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(1),$(mode))) \
 		flow/handoff_sdc.tcl,$$(STA_RUN))
 endef
 
@@ -67,7 +71,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_digest,$(level))))
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)_$(2)_$(3).sdc: $(call level_dir,$(1))/handoff_sdc.digest
 	@mkdir -p $$(@D)
-	LEVEL=$(1) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc NETLIST=$(call level_dir,$(1))/final.v \
+	LEVEL=$(1) CORNER=$(3) CONSTRAINTS=$(call handoff_constraints,$(1),$(2)) NETLIST=$(call level_dir,$(1))/final.v \
 		SPEF=$(call level_dir,$(1))/final_$(3).spef LIBERTY="$(strip $(call handoff_liberty,$(1),$(3)))" \
 		OUTPUT=$$@ $$(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(call level_dir,$(1))/handoff_sdc_$(2)_$(3).log 2>&1 \
 		|| { rm -f $$@; tail -n 20 $(call level_dir,$(1))/handoff_sdc_$(2)_$(3).log; exit 1; }
@@ -92,14 +96,14 @@ endef
 $(eval $(call handoff_copy,qte_top.gds,$(HANDOFF_TOP)/final.gds))
 $(eval $(call handoff_copy,qte_top.v,$(HANDOFF_TOP)/final.v))
 $(eval $(call handoff_copy,qte_top_sky130.v,$(HANDOFF_REF)/synth.v))
-$(eval $(call handoff_copy,qte_trial.v,$(BUILD)/qte_trial/final.v))
+$(eval $(call handoff_copy,qte_trial.v,$(HANDOFF_PARTITION)/final.v))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(TOP_CORNERS), \
 	$(eval $(call handoff_copy,$(level)_$(corner).spef,$(call level_dir,$(level))/final_$(corner).spef))))
-$(foreach view,$(notdir $(handoff_partition)),$(eval $(call handoff_copy,$(view),$(BUILD)/qte_trial/$(view))))
+$(foreach view,$(notdir $(handoff_partition)),$(eval $(call handoff_copy,$(view),$(HANDOFF_PARTITION)/$(view))))
 
 # Integration reads the whole folder, so a file that the hand-off no longer
 # holds, such as an SDC copy that sourced the sign-off budget script, is removed.
-handoff_files = $(handoff_lef) $(handoff_pins) $(handoff_libs) $(handoff_sdcs) $(handoff_copies)
+handoff_files = $(handoff_lef) $(handoff_pins) $(handoff_libs) $(handoff_sdcs) $(handoff_copies) $(HANDOFF_EXTRA)
 
 handoff: $(handoff_files)
 	@for file in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)*); do \
@@ -118,7 +122,7 @@ define handoff_timing
 .PHONY: check-handoff-timing-$(1)-$(2)-$(3)
 check-handoff-timing-$(1)-$(2)-$(3):
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) CONSTRAINTS=constraints/$(1).$(2).sdc \
+	@HANDOFF_DIR=$(HANDOFF_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) CONSTRAINTS=$(call handoff_constraints,$(1),$(2)) \
 		FIGURES=$(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.txt CELL_LIB_DIR=$(PLATFORM_DIR)/lib $$(HANDOFF_TIMER) checks/handoff_timing.tcl \
 		> $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.log 2>&1 \
 		|| { grep -h '^HANDOFF' $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3).project.log; \

@@ -34,6 +34,14 @@ step eco-sources make eco-src
 step signoff-eco-function signoff run signoff/qte_top_eco.toml -j 8 \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_top_eco"
 
+# The same on the 135 MHz grade's copy of the sources, both levels
+step grade-sources make grade-src
+step grade-constraints make check-grade-constraints check-grade-constraints-selftest
+step signoff-top-135-function signoff run signoff/qte_top_135.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_top_135"
+step signoff-trial-135-function signoff run signoff/qte_trial_135.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_trial_135"
+
 # The partition through global placement, then its placed netlist
 step synth make synth
 step place-trial make place-trial

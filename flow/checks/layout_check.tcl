@@ -1,5 +1,5 @@
 # Floorplan and scan targets of a placed level
-# Reads the level's place.odb and prints one PASS or FAIL line a target;
+# Reads the level's place.odb, or DATABASE, and prints one PASS or FAIL line a target;
 # ends with exit code 1 if any target fails.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -9,7 +9,7 @@ source [file join $flow_dir outline.tcl]
 source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 
 source [file join $flow_dir read_views.tcl]
-read_db $out_dir/place.odb
+read_db [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$out_dir/place.odb"}]
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
@@ -40,7 +40,7 @@ foreach line [split [read $fh] \n] {
     }
 }
 close $fh
-if {$level eq "qte_trial"} {
+if {[string match qte_trial* $level]} {
     set side_targets {bc_* W scan_* W clk_core W rst_core_n W rd_* E bits_* E lvl_* E}
 } else {
     set side_targets {in_* W out_* E mux_* N clk_mux N rst_mux_n N scan_* S clk_core S rst_core_n S}
@@ -79,10 +79,15 @@ foreach inst [$block getInsts] {
 # too large.
 set measured [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $measured $cell_area $macro_area $core_area]
-if {$level eq "qte_trial"} {
-    set floor [format %.1f [expr {53.0 / $growth - 2}]]
-    result utilization [expr {$measured <= 53.0 && $measured >= $floor && abs($utilization - 0.53) < 1e-6}] \
-        "$detail, placed within $floor% and 53%"
+if {[string match qte_trial* $level]} {
+    if {[info exists growth]} {
+        set floor [format %.1f [expr {53.0 / $growth - 2}]]
+        result utilization [expr {$measured <= 53.0 && $measured >= $floor && abs($utilization - 0.53) < 1e-6}] \
+            "$detail, placed within $floor% and 53%"
+    } else {
+        # A grade keeps the released outline, so only the ceiling applies.
+        result utilization [expr {$measured <= 53.0}] "$detail, at most 53%"
+    }
 } else {
     result utilization 1 "$detail, no target at the top"
 }
@@ -165,7 +170,7 @@ result pin_sides [expr {![llength $bad]}] [expr {[llength $bad] ? "[llength $bad
 
 # Partition pins: scan near the south corner, clock and reset at
 # mid-height, east pins below the SRAMs
-if {$level eq "qte_trial"} {
+if {[string match qte_trial* $level]} {
     set sram_lly $core_ury
     foreach inst $srams {
         set sram_lly [expr {min($sram_lly, [lindex [box $inst] 1])}]
@@ -191,7 +196,7 @@ if {$level eq "qte_trial"} {
 }
 
 # Partition column and channels
-if {$level eq "qte_top"} {
+if {[string match qte_top* $level]} {
     set ratio [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
     result die_ratio [expr {abs($ratio - 1.6) < 0.01}] [format "%.3f:1" $ratio]
     set column [lsort -real -index 1 [lmap inst $partitions {list [$inst getName] [lindex [box $inst] 1] [lindex [box $inst] 3] [lindex [box $inst] 0]}]]
