@@ -18,7 +18,7 @@ GRADE_PERIOD := 7.407
 
 .PHONY: grade-src grade-synth grade-layout grade-handoff grade-checks signoff-qte_trial_135 signoff-qte_top_135 \
 	check-grade-constraints check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports \
-	check-grade-handoff-pins check-grade-handoff-timing check-grade-own check-grade-layout grade-release grade-power-slow
+	check-grade-handoff-pins check-grade-handoff-timing check-grade-own check-grade-layout check-grade-paths grade-release grade-power-slow
 
 # Patched sources: release 1.1's copy, then the grade's patch
 $(GRADE_DIR)/src.digest: $(ECO_SRC)/applied FORCE
@@ -169,6 +169,17 @@ check-grade-layout: $(GRADE_DIR)/qte_trial/place.odb $(GRADE_DIR)/qte_top/place.
 			$(ROUTER) -exit flow/checks/layout_check.tcl || status=1; \
 	done; exit $$status
 
+# Slack of the paths that the plan's period table names, and the SRAM clock
+# advance, at the slow corner of each level
+check-grade-paths:
+	@status=0; for level in qte_trial qte_top; do \
+		LEVEL=$${level}_135 OUT_DIR=$(GRADE_DIR)/$$level SDC=constraints/$${level}_135.func.sdc \
+			BLOCK_DIR=$(GRADE_DIR) THREADS=$(LAYOUT_THREADS) CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) \
+			PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_HOOKS=$(ROUTER_HOOKS) CORNERS=slow_1p08V_125C \
+			$(layout_run) checks/path_table.tcl > $(GRADE_DIR)/$$level/paths.log 2>&1 || status=1; \
+		echo "$$level:"; grep -h '^PATHS' $(GRADE_DIR)/$$level/paths.log || status=1; \
+	done; exit $$status
+
 # Hand-off views of release 2.0, with both levels' spare cell lists
 GRADE_HANDOFF_VARS := HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_TOP=$(GRADE_DIR)/qte_top \
 	HANDOFF_PARTITION=$(GRADE_DIR)/qte_trial HANDOFF_REF=$(GRADE_DIR)/ref_sky130 \
@@ -252,7 +263,7 @@ check-grade-ports: $(GRADE_SRC)/applied $(ECO_SRC)/applied
 		PORT_BUILDS='sky130 ihp rtl layout' PORT_PERIOD=+period_ns=$(GRADE_PERIOD)
 
 grade-checks: check-grade-constraints check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports check-grade-handoff-pins \
-	check-grade-handoff-timing check-grade-own check-grade-layout
+	check-grade-handoff-timing check-grade-own check-grade-layout check-grade-paths
 
 # Sign-off of the grade, partition before top
 signoff-qte_trial_135: $(GRADE_DIR)/qte_trial/final.def $(GRADE_DIR)/qte_trial/final.gds
@@ -277,4 +288,4 @@ grade-power-slow:
 GRADE_STAGES := grade-synth grade-layout eco-handoff grade-handoff check-grade-handoff-timing \
 	signoff-qte_trial_135 signoff-qte_top_135 grade-power-slow check-grade-constraints \
 	check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports check-grade-handoff-pins \
-	check-grade-own check-grade-layout
+	check-grade-own check-grade-layout check-grade-paths

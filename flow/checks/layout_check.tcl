@@ -243,8 +243,8 @@ proc clock_root {net} {
     return ""
 }
 
-# Follows a net through buffers and inverter pairs to the scan inputs and
-# ports it reaches
+# Follows a net through buffers, hold delay cells and inverter pairs to the
+# scan inputs and ports it reaches
 proc scan_loads {net {inverted 0}} {
     set loads {}
     foreach bterm [$net getBTerms] {
@@ -258,7 +258,7 @@ proc scan_loads {net {inverted 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             lappend loads {*}[scan_loads [[$inst findITerm X] getNet] $inverted]
         } elseif {[string match sg13g2_inv_* $master]} {
             lappend loads {*}[scan_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
@@ -320,7 +320,7 @@ foreach {root bits} $scan_chains {
         # would come from a tie cell or another domain.
         if {$last ne ""} {
             set source [driver_of [[$last findITerm D] getNet]]
-            while {$source ne "" && [string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} {
+            while {$source ne "" && [regexp {^sg13g2_(buf|dlygate)} [[[$source getInst] getMaster] getName]]} {
                 set source [driver_of [[[$source getInst] findITerm A] getNet]]
             }
             if {$source ne ""} {
@@ -360,7 +360,7 @@ while {[llength $pending]} {
         incr fanout
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             lappend pending [[$inst findITerm X] getNet] $inverted
         } elseif {[string match sg13g2_inv_* $master]} {
             lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
@@ -373,10 +373,14 @@ while {[llength $pending]} {
 result scan_enable [expr {$reached == [llength $flops] && $widest <= 8}] "$reached of [llength $flops] flops, largest fanout $widest"
 
 # Routing layers: the flow's setting and any wire already made
+# The router's database gives no shapes of a routed wire, so a routed level
+# is judged on its settings and pins here, and its wires by sign-off's
+# routing check against the same top layer.
 set tech [ord::get_db_tech]
 set limit [[$tech findLayer $top_layer] getRoutingLevel]
 set highest [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
 set above 0
+set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -385,7 +389,11 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
+    if {[catch {$wire getShapes} shapes]} {
+        incr routed
+        continue
+    }
+    foreach shape $shapes {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
             incr above
             break
@@ -401,7 +409,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-result layers [expr {$highest <= $limit && $above == 0}] "signals on $signal_layers, $above nets or pins above $top_layer"
+result layers [expr {$highest <= $limit && $above == 0}] "signals on $signal_layers, $above nets or pins above $top_layer[expr {$routed ? ", wires of $routed routed nets left to sign-off" : ""}]"
 
 if {$failures} {
     puts "layout check of $level: $failures targets missed"
