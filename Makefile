@@ -161,7 +161,7 @@ OWN_CHECKS ?= checks
 SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
-	check-eco-handoff-pins check-eco-own $(GRADE_STAGES)
+	check-eco-handoff-pins check-eco-own eco-power-slow $(GRADE_STAGES)
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 # $(call run_stages,STAGES,LIST)

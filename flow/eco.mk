@@ -16,7 +16,7 @@ ECO_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_HANDOFF_DIR := $(BUILD)/handoff-1.1
 
 .PHONY: eco-src eco-synth eco eco-handoff eco-checks signoff-qte_top_eco eco-bench eco-bench-release-1.0 \
-	check-eco-ports check-eco-rtl-identity check-eco-handoff-pins check-eco-handoff-timing check-eco-own
+	check-eco-ports check-eco-rtl-identity check-eco-handoff-pins check-eco-handoff-timing check-eco-own eco-power-slow
 
 # Patched sources
 $(ECO_DIR)/src.digest: FORCE
@@ -160,3 +160,9 @@ eco-checks: eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-por
 # Sign-off of the ECO, after the partition's and the released top's
 signoff-qte_top_eco: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_DIR)/ref_sky130/synth.v
 	signoff run signoff/qte_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Power and drop of release 1.1's top at the slow corner, beside sign-off's
+# typical figures; each partition counts at its typical figure here.
+eco-power-slow:
+	signoff run signoff/qte_top_eco.toml -j $(THREADS) --only power,ir -D power_corner=slow_1p08V_125C \
+		--out $(BUILD)/signoff/qte_top_eco.slow
