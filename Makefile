@@ -150,18 +150,18 @@ release:
 # make fragments
 OWN_CHECKS ?= checks
 
-# The whole run, stage by stage, release 1.0, the ECO of release 1.1 and
-# the 135 MHz grade of release 2.0, with each stage's wall time in
+# The whole run, stage by stage, the 135 MHz grade of release 2.0 (which
+# builds what it needs of the earlier releases on the way), then release
+# 1.0 and the ECO of release 1.1, with each stage's wall time in
 # $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
 # goes on, so one run shows every miss; the run fails at the end.
-# make signoff-2.0 runs the grade's stages alone, with what they need of the
-# earlier releases built on the way.
+# make signoff-2.0 runs the grade's stages alone.
 # The own checks read the routed databases, and the port traces include the
 # netlists of the layout.
-SIGNOFF_STAGES := synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
+SIGNOFF_STAGES := $(GRADE_STAGES) synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
-	check-eco-handoff-pins check-eco-own eco-power-slow $(GRADE_STAGES)
+	check-eco-handoff-pins check-eco-own eco-power-slow
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 # $(call run_stages,STAGES,LIST)

@@ -88,12 +88,43 @@ $(GRADE_DIR)/$(1)/$(2).odb: $(GRADE_DIR)/$(1)/$(2).digest
 		|| { tail -n 20 $(GRADE_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
+# Routing, then antenna repair on the routed database
+# The router's antenna check missed two violations at the grade's top that
+# sign-off's check (OpenROAD's) found, so the routed DEF is checked in
+# OpenROAD, the router puts a diode beside each reported pin and routes
+# those nets again, and the check must then find nothing. The database
+# before the repair stays as routed.odb.
+define grade_route_stage
+$(GRADE_DIR)/$(1)/route.digest: $(GRADE_DIR)/$(1)/groute.odb FORCE
+	$$(call digest,$(GRADE_DIR)/$(1)/groute.odb flow/route.tcl flow/antenna_check.tcl flow/antenna_repair.tcl \
+		flow/read_views.tcl $$(common_$(1)_135),$$(TOOL_VERSIONS) $$(LAYOUT_THREADS) $$(CELL_DIR) $$(SRAM_DIR) \
+		$$(shell openroad -version 2>&1 | head -n 1))
+
+$(GRADE_DIR)/$(1)/route.odb: $(GRADE_DIR)/$(1)/route.digest
+	$$(call grade_env,$(1)) $$(layout_run) flow/route.tcl > $(GRADE_DIR)/$(1)/route.log 2>&1 \
+		|| { tail -n 20 $(GRADE_DIR)/$(1)/route.log; exit 1; }
+	mv $(GRADE_DIR)/$(1)/route.odb $(GRADE_DIR)/$(1)/routed.odb
+	mv $(GRADE_DIR)/$(1)/route.def $(GRADE_DIR)/$(1)/routed.def
+	$$(call grade_env,$(1)) DEF=$(GRADE_DIR)/$(1)/routed.def REPORT=$(GRADE_DIR)/$(1)/routed_antenna.rpt \
+		$$(EXTRACT_RUN) flow/antenna_check.tcl > $(GRADE_DIR)/$(1)/routed_antenna.log 2>&1
+	if grep -q VIOLATED $(GRADE_DIR)/$(1)/routed_antenna.rpt; then \
+		$$(call grade_env,$(1)) ROUTED=$(GRADE_DIR)/$(1)/routed.odb REPORT=$(GRADE_DIR)/$(1)/routed_antenna.rpt \
+			$$(layout_run) flow/antenna_repair.tcl > $(GRADE_DIR)/$(1)/antenna_repair.log 2>&1 \
+			|| { tail -n 20 $(GRADE_DIR)/$(1)/antenna_repair.log; exit 1; }; \
+	else cp $(GRADE_DIR)/$(1)/routed.odb $(GRADE_DIR)/$(1)/route.odb; \
+		cp $(GRADE_DIR)/$(1)/routed.def $(GRADE_DIR)/$(1)/route.def; fi
+	$$(call grade_env,$(1)) DEF=$(GRADE_DIR)/$(1)/route.def REPORT=$(GRADE_DIR)/$(1)/route_antenna.rpt \
+		$$(EXTRACT_RUN) flow/antenna_check.tcl > $(GRADE_DIR)/$(1)/route_antenna.log 2>&1
+	grep -h 'ANT-000[12]' $(GRADE_DIR)/$(1)/routed_antenna.log $(GRADE_DIR)/$(1)/route_antenna.log
+	! grep -q VIOLATED $(GRADE_DIR)/$(1)/route_antenna.rpt
+endef
+
 # Partition
 $(eval $(call grade_stage,qte_trial,floorplan,$(GRADE_DIR)/qte_trial/synth.v flow/trial/pdn.tcl flow/scan_swap.tcl flow/spare_cells.tcl,flow/trial_135/floorplan.tcl))
 $(eval $(call grade_stage,qte_trial,place,$(GRADE_DIR)/qte_trial/floorplan.odb flow/scan_stitch.tcl,flow/place.tcl))
 $(eval $(call grade_stage,qte_trial,cts,$(GRADE_DIR)/qte_trial/place.odb,flow/cts.tcl))
 $(eval $(call grade_stage,qte_trial,groute,$(GRADE_DIR)/qte_trial/cts.odb,flow/groute.tcl))
-$(eval $(call grade_stage,qte_trial,route,$(GRADE_DIR)/qte_trial/groute.odb,flow/route.tcl))
+$(eval $(call grade_route_stage,qte_trial))
 $(eval $(call grade_stage,qte_trial,final,$(GRADE_DIR)/qte_trial/route.odb,flow/final.tcl))
 
 # Partition views, each timing view in a session of its own
@@ -115,7 +146,7 @@ $(eval $(call grade_stage,qte_top,floorplan,$(GRADE_DIR)/qte_top/synth.v $(grade
 $(eval $(call grade_stage,qte_top,place,$(GRADE_DIR)/qte_top/floorplan.odb $(grade_partition_libs) flow/scan_stitch.tcl,flow/place.tcl))
 $(eval $(call grade_stage,qte_top,cts,$(GRADE_DIR)/qte_top/place.odb,flow/cts.tcl))
 $(eval $(call grade_stage,qte_top,groute,$(GRADE_DIR)/qte_top/cts.odb,flow/groute.tcl))
-$(eval $(call grade_stage,qte_top,route,$(GRADE_DIR)/qte_top/groute.odb,flow/route.tcl))
+$(eval $(call grade_route_stage,qte_top))
 $(eval $(call grade_stage,qte_top,final,$(GRADE_DIR)/qte_top/route.odb $(GRADE_DIR)/qte_trial/final.gds,flow/final.tcl))
 
 $(GRADE_DIR)/%/place.v: $(GRADE_DIR)/%/place.odb

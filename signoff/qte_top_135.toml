@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "qte_trial"
 lef = "$partition_views/qte_trial.lef"
 gds = "$build/135/qte_trial/final.gds"
-report = "$build/signoff/qte_trial_135"
+report = "$build/signoff/qte_trial_135/report.json"
 lib = { slow = "$partition_views/qte_trial_slow_1p08V_125C.lib", typical = "$partition_views/qte_trial_typ_1p20V_25C.lib", fast = "$partition_views/qte_trial_fast_1p32V_m40C.lib" }
 
 [[mode]]
