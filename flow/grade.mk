@@ -320,3 +320,33 @@ GRADE_STAGES := grade-synth grade-layout eco-handoff grade-handoff check-grade-h
 	signoff-qte_trial_135 signoff-qte_top_135 grade-power-slow check-grade-constraints \
 	check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports check-grade-handoff-pins \
 	check-grade-own check-grade-layout check-grade-paths
+
+# Better tests for the top's mutant survivors, which the locked bench does
+# not take: the review patch on a copy of the grade's sources, run on the
+# RTL as it is, and with survivor 94 (lane_busy stuck at 1) and survivor 101
+# (mb_last_q3 stuck at 1) put in by hand, where every run must fail.
+GRADE_REVIEW_PATCH := grade/review/partition-internals.patch
+GRADE_REVIEW_DIR := $(GRADE_DIR)/review
+review_bench = $(MAKE) --no-print-directory bench BENCH_DESIGN=designs/qte_top_135.json \
+	BENCH_DIR=$(GRADE_REVIEW_DIR)/$(1)/bench TOP_RTL="$(addprefix $(GRADE_REVIEW_DIR)/$(1)/,$(TOP_RTL))" \
+	BENCH_FILES="$(addprefix $(GRADE_REVIEW_DIR)/$(1)/,$(BENCH_FILES))"
+
+grade-review-bench: $(GRADE_SRC)/applied
+	rm -rf $(GRADE_REVIEW_DIR) && mkdir -p $(GRADE_REVIEW_DIR)
+	cp -r $(GRADE_SRC) $(GRADE_REVIEW_DIR)/rtl_as_is
+	patch --quiet --batch -p1 -d $(GRADE_REVIEW_DIR)/rtl_as_is < $(GRADE_REVIEW_PATCH)
+	cp -r $(GRADE_REVIEW_DIR)/rtl_as_is $(GRADE_REVIEW_DIR)/mutant_94
+	cp -r $(GRADE_REVIEW_DIR)/rtl_as_is $(GRADE_REVIEW_DIR)/mutant_101
+	sed -i 's/assign lane_enable = valid_q || lane_busy;/assign lane_enable = valid_q || 1'"'"'b1;/' \
+		$(GRADE_REVIEW_DIR)/mutant_94/rtl/qte_trial.sv
+	sed -i 's/<= {mb_last, mb_last_q1, mb_last_q2, mb_last_q3,/<= {mb_last, mb_last_q1, mb_last_q2, 1'"'"'b1,/' \
+		$(GRADE_REVIEW_DIR)/mutant_101/rtl/qte_trial.sv
+	! cmp -s $(GRADE_SRC)/rtl/qte_trial.sv $(GRADE_REVIEW_DIR)/mutant_94/rtl/qte_trial.sv
+	! cmp -s $(GRADE_SRC)/rtl/qte_trial.sv $(GRADE_REVIEW_DIR)/mutant_101/rtl/qte_trial.sv
+	$(call review_bench,rtl_as_is)
+	@for mutant in mutant_94 mutant_101; do \
+		$(call review_bench,$$mutant) > $(GRADE_REVIEW_DIR)/$$mutant.log 2>&1; \
+		passed=$$(grep -c '^PASS' $(GRADE_REVIEW_DIR)/$$mutant.log); \
+		echo "$$mutant: $$passed runs pass, first miss: $$(grep -h -m 1 '^ERROR' $(GRADE_REVIEW_DIR)/$$mutant/bench/run1.log)"; \
+		test $$passed -eq 0 || exit 1; \
+	done
