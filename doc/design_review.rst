@@ -243,3 +243,74 @@ the runs named below are those of the patched testbench.
        holding, checked by value against the bench's own pick. It failed on
        release 1.0's RTL (first miss: all eight holding, code 31 chosen
        where code 2 is the finest) and passes on release 1.1's.
+
+Review of the 135 MHz grade
+---------------------------
+
+The plan's section Speed grade at 135 MHz was reviewed before the grade's
+layout began, against the requirements, release 1.1's documents and its
+measured figures, looking for cases where the grade fails in operation, at
+mode changes or against its budgets. Four faults were found and the plan
+was fixed as below. The runs named are those of the grade's development
+build and of its clean run (``runs/2026-12-22-release-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - GR-1
+     - Splitting the rate decision over two steps moves the VBV write-back
+       and the complexity partials one edge later, since the step after the
+       decision already uses the chosen bits. ``slots_busy`` then ends
+       7.4 ns later, and about one complexity message in five leaves on the
+       next ``clk_mux`` edge, so the north port traces differ from release
+       1.1's.
+     - high
+     - The decision keeps its step. The fresh placement keeps the receive
+       registers and the decision's cone together, and the decision path
+       closed with +1.053 ns at the slow corner, so no RTL change was made
+       and the comparison ahead of the receive registers was not needed.
+       The grade's patch is empty.
+     - ``make check-grade-ports``: port traces of the grade's sky130
+       reference and of its synthesized and routed IHP netlists against
+       release 1.1's RTL in every run of the locked bench at 7.407 ns, the
+       north link included. ``make check-grade-paths`` gives the decision
+       path.
+   * - GR-2
+     - In the kept outline, 53% of the partition core leaves about
+       6,600 um2 over release 1.0's cells. Spare cells at 1% take about
+       2,000 um2, and repair at 8.695 ns already added 12%, so the grade
+       could pass its timing at 55% and miss the requirements' 53%.
+     - medium
+     - Partition utilization at most 53% is a goal of
+       ``signoff/qte_trial_135.toml``, judged first at the first placement.
+       Spare cells are held to 1,996 um2 a partition (11 groups).
+     - ``make check-grade-layout``: 51.5% at the first placement and 52.4%
+       on the routed partition. Sign-off's figure is 52.39%.
+   * - GR-3
+     - The top bench alone catches 14 of 20 of the partition's control
+       mutants, exactly the release bar, and the bench is locked. A grade
+       edit to the partition's control logic redraws its mutants, and one
+       more survivor fails the release with no way to add a test.
+     - medium
+     - The partition's RTL stays release 1.1's and closes by layout alone,
+       at +0.690 ns.
+     - ``make check-grade-rtl-identity`` (the partition's files are release
+       1.1's), and sign-off's mutants on both grade levels with the release
+       bars (``make grade-release``).
+   * - GR-4
+     - A fresh clock tree moves the insertion delay that the port budgets
+       count from (two trees of the same RTL gave 2.450 and 2.28 ns at the
+       slow corner), which is more than the top's fast-corner hold margin of
+       +0.030 ns on the scan inputs if the chip's tree is kept.
+     - medium
+     - The drop-in covers outline, pins and pin order only. The integration
+       notes give the grade's insertion delay at each corner beside release
+       1.1's.
+     - The integration notes, section Release 2.0, and ``make
+       check-grade-handoff-timing`` on the grade's hand-off views.

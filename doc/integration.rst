@@ -660,3 +660,87 @@ are the ECO's, and the partition's files are copied from release 1.0.
 ``make check-eco-handoff-timing`` times them as ``make
 check-handoff-timing`` does.
 
+
+Release 2.0: the 135 MHz grade
+------------------------------
+
+Release 2.0 is a second speed grade of release 1.1, with the core clock at
+7.407 ns (135 MHz), sold beside the 115 MHz part, which stays as released.
+Its function is release 1.1's, cycle for cycle at the pins, so the
+firmware and the configuration sequence above are unchanged. Both levels
+are laid out afresh (the plan, section Speed grade at 135 MHz), and the
+grade is a drop-in for the chip's floorplan: the die (3,017.28 x
+1,886.22 um), the pins with their shapes and layers, and the pin order are
+release 1.1's, and ``make check-grade-handoff-pins`` holds the grade's
+abstract and pin order to release 1.1's hand-off. Only the antenna
+figures of the pins in the LEF differ, since the wires behind them were
+routed again.
+
+Port budgets are the same absolute figures as the 115 MHz part's (3.5 ns
+west, 3.9 ns east, 20 ns on the north link), so the neighbours keep their
+own budgets. The drop-in does not cover the clock insertion delay, which
+the new tree moves (the design review, finding GR-4). A chip that keeps
+the clock tree it built for release 1.1 must take the difference below
+into its budgets at the west, east and scan pins. The top's figures are
+the mean arrival at its own registers, from the pin, as the grade's
+sign-off measured them, and each partition's tree adds its own latency
+from the partition's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion delay (ns)
+     - Release 1.1, slow, typical, fast
+     - Release 2.0, slow, typical, fast
+   * - ``clk_core`` at the top's registers
+     - 2.281, 1.453, 0.992
+     - 2.457, 1.571, 1.075
+   * - ``clk_mux`` at the top's registers
+     - 0.432, 0.274, 0.184
+     - 0.350, 0.225, 0.155
+   * - ``clk_core`` inside a partition, from its clock pin
+     - 1.673, 1.060, 0.712
+     - 1.748, 1.111, 0.747
+
+The top's registers on port paths lie within 0.145 ns of the mean arrival
+(0.056 ns in release 1.1).
+
+Power on the sustained workload at 135 MHz, with the routed netlists and
+their parasitics, is given below (``make signoff``: sign-off's power check
+at the typical corner, and ``make grade-power-slow`` at the slow corner).
+As for release 1.0, the slow figure of the block counts each partition at
+its own slow figure, since the top's run at the slow corner takes the
+partitions' power from their typical runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1 at 115 MHz, block (a partition)
+     - Release 2.0 at 135 MHz, block (a partition)
+   * - Typical (1.20 V, 25 C)
+     - 89.73 mW (15.95 mW)
+     - 105.45 mW (18.67 mW)
+   * - Slow (1.08 V, 125 C)
+     - 73.79 mW (13.17 mW)
+     - 86.71 mW (15.41 mW)
+
+Power rises with the clock, 17.5% for 17.4% more cycles a second, since
+the workload is the same. Static IR drop is 0.076% at the top and 0.039% in
+a partition at the typical corner, well within the 1.5% that each level
+may take.
+
+The hand-off views of release 2.0 are built by ``make grade-handoff`` into
+``build/handoff-2.0``, with the same files as ``build/handoff`` plus the
+spare cell lists ``qte_top_spare_cells.txt`` and
+``qte_trial_spare_cells.txt``, which give every spare cell's instance,
+master, place, orientation and group. The self-contained SDC files carry
+the grade's period, and ``make check-grade-handoff-timing`` times the
+folder as ``make check-handoff-timing`` does.
+
+Spare cells for a metal-only change are in groups of 14 (the plan, section
+Spare cells): 11 groups in each partition and 13 at the top, with their
+inputs tied through the group's tie cells. A change disconnects the inputs
+that it needs from the ties and routes them, so only metal and via layers
+change. The spare flops are on the scan chains; using one as a functional
+flop keeps it on its chain, with its data input taken from the new logic.

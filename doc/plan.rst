@@ -1155,3 +1155,142 @@ These are still not measured:
 * The read path slack of the level buffers is not reported on its own.
   The partition's worst setup path of all is +1.613 ns.
 * Metal density is not checked (sign-off notes that it was not checked).
+
+Speed grade at 135 MHz
+----------------------
+
+Release 2.0 adds a second speed grade of release 1.1 with the core clock
+at 7.407 ns (135 MHz). It carries three HD programs at 25 frames/s: 3 x
+8,160 x 25 = 612,000 macroblocks a second against 135,000,000 / 192 =
+703,125, or 87% of the block's capacity, which leaves 13% of the cycles for
+configuration words and the gaps of the transform block. The 115 MHz part
+stays as released. The grade is a new layout of both levels, and a drop-in
+for the chip: its die, pins and pin order are release 1.1's.
+
+The function is release 1.1's, cycle for cycle at the ports, because the
+firmware and the neighbouring blocks are shared. The grade's sources are
+release 1.1's patched copy plus the grade's own changes, kept in
+``grade/release-2.0.patch``, which make applies to a copy in
+``build/135/src``. The patch is empty: every path closed by layout, so no
+RTL change was needed (below). The partition's RTL stays release 1.1's on
+purpose, since its control mutants are caught at exactly the release bar
+by the locked bench (the design review, finding GR-3).
+
+Constraints
+~~~~~~~~~~~
+
+Only the core period changes. ``constraints/qte_trial_135.func.sdc`` and
+``constraints/qte_top_135.func.sdc`` set it and source the released common
+files, and the shift mode uses the released files. The neighbours are the
+same blocks, so the absolute budgets stay: 3.5 ns of west input delay,
+3.9 ns of east output delay, 20 ns on the north link, 260 ps of setup and
+50 ps of hold uncertainty, and 5% OCV. The partition's ports keep half the
+period on each side, 3.70 ns. ``make check-grade-constraints`` expands both
+sets of files and fails on any difference but the period.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the estimate from release 1.0's and 1.1's sign-off, and
+the grade's figure at the slow corner (``make check-grade-paths`` and the
+whole sign-off of each level, in the development build of the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 115 MHz
+     - 135 MHz, estimate
+     - 135 MHz, measured
+   * - Level buffer read, 2P clock to DOUT 6.62 ns, into its capture
+       register at the pins
+     - +1.85 ns (est.)
+     - +0.56 ns
+     - +0.690 ns, no cell between DOUT and the register
+   * - Into the SRAMs, which lose the clock advance and 0.45 ns of setup
+     - about 6.9 ns of logic and wire
+     - about 5.5 ns
+     - +1.667 ns (partition), +4.466 ns (top)
+   * - SRAM clock advance, kept for the hold of the SRAM inputs
+     - at least 0.8 ns
+     - at least 0.8 ns
+     - at least 0.969 ns (partition), 0.880 ns (top)
+   * - Partition, worst
+     - +1.613 ns
+     - +0.33 ns
+     - +0.690 ns (the level buffer read)
+   * - Rate decision by value, at the top
+     - +0.745 ns (release 1.1's ECO placement)
+     - -0.54 ns
+     - +1.053 ns
+   * - Top, worst
+     - +0.745 ns
+     - -0.54 ns
+     - +0.18 ns (configuration read into the VBV write data)
+
+The rate decision was the expected miss. Release 1.1's ECO placed the new
+decision logic among locked cells, and its receive registers and cone
+spread over 900 um. A fresh placement puts the receive registers, the
+projections and the pick beside each other in the east strip, which was
+the plan's first remedy, and the path closed with 1 ns to spare. The
+second remedy, comparing each total with the limit ahead of the receive
+registers, was not needed, and the decision keeps its step, so the VBV
+write-back and the complexity partials keep theirs (the design review,
+finding GR-1).
+
+Floorplan
+~~~~~~~~~
+
+The grade uses the released layout scripts, with these changes:
+
+* The partition keeps the 115 MHz partition's outline (2,556.96 x
+  378.00 um) instead of deriving it from the synthesized area.
+* The top copies every signal pin, shape for shape, from the PINS section
+  of release 1.1's routed DEF, instead of placing its pins.
+* Both levels carry spare cells (below), put in at the end of the
+  floorplan.
+
+Everything else, from the SRAM places and the power grid to the clock
+tree, repair and routing settings, is the released levels'. At the first
+placement the partition sits at 51.5% and at 52.4% when routed, within the
+53% that the requirements set (the design review, finding GR-2).
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of spare cells for later metal-only ECOs. A
+group is one row of 14 cells, 48 um wide and 181.4 um2: two inverters,
+two buffers, NAND2, NOR2, AOI21, OAI21, XOR2, MUX2 and a scan flop, with
+one high and two low tie cells. Every input but the flop's clock and scan
+pins is tied, no tie drives more than eight pins, and the outputs are
+open. The flops are clocked by ``clk_core`` and stitched into the chains
+like any other flop, so every flop of both levels is on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Where
+   * - Partition
+     - 11
+     - 154
+     - 1,996 um2
+     - 3 beside the quantizers, 2 beside the VLC length registers, 1
+       beside the bit totals, 5 spread over the core
+   * - Top
+     - 13
+     - 182
+     - 2,359 um2
+     - 3 beside the weighting, 3 beside the rate decision, 7 spread over
+       the strips
+
+The places come from a throw-away placement in the floorplan stage. The
+cells of each named group of logic are clustered, a spare group goes into
+the nearest free row beside each cluster centre, and the other groups are
+spread evenly over the free rows. The spare cells are placed fixed and
+marked do-not-touch, except the flops, which the chain stitcher and the
+clock tree must still connect. A spare list of each level, with every
+cell's master and place, is part of the hand-off.
