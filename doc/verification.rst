@@ -683,3 +683,34 @@ With the release bars the draw counts the equivalent mutant 23 (a bit of
 the picture type comparison in ``qte_complexity.sv``, which the recorded
 runs prove equivalent and draw again) as a survivor, so release 1.1's top
 scores 28 of 30 there, as release 1.0's top did in its own release run.
+
+Release 2.0
+-----------
+
+The 135 MHz grade takes release 1.1's testbench as it is, since both the
+bench and the patch that forms it are locked. Its RTL is release 1.1's
+(the grade's patch is empty), so sign-off draws the same mutants over both
+grade levels as over release 1.1's and finds the same survivors. The
+partition's bench and the top's bench together catch 29 of 30 and 19 of 20
+of the partition's mutants, and the top's bench alone 28 of 30 and 14 of
+20, the release bar. At the top, 29 of 30 and 18 of 20 are caught, with
+survivors 2, 94 and 101. With the release bars mutant 23, which the
+recorded runs prove equivalent, counts as a survivor too, so the top
+scores 28 of 30 there.
+
+Each survivor of the top stands in ``tb/pending`` with its reason. For 94
+and 101 a better test is proposed in ``grade/review/partition-internals.patch``,
+which the locked bench does not take: the bench checks that each
+partition holds ``bits_valid`` for one edge a macroblock and closes its
+lane clocks after eight idle edges. ``make grade-review-bench`` applies it
+to a copy of the grade's sources, where all eleven runs pass on the RTL as
+it is and every run fails with either survivor put in by hand. The checks
+read RTL names inside the partitions, so they would have to be kept out of
+gate-level runs. Survivor 2 needs a core reset shorter than the
+specification allows, so no legal test reaches it.
+
+The grade's port traces are compared with release 1.1's RTL, not with the
+grade's own: ``make check-grade-ports`` runs every run of the locked bench
+at 7.407 ns on the grade's sky130 reference, its synthesized and routed IHP
+netlists and release 1.1's patched RTL, and all four give the same traces
+at every pin, the north link included (the design review, finding GR-1).
