@@ -70,10 +70,10 @@ grade_env = LEVEL=$(1)_135 OUT_DIR=$(GRADE_DIR)/$(1) NETLIST=$(GRADE_DIR)/$(1)/s
 	CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ROUTER_HOOKS=$(ROUTER_HOOKS) RELEASED_TOP=$(RELEASED_TOP)
 
-common_qte_trial_135 := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/trial_135/settings.tcl \
-	constraints/qte_trial.sdc constraints/qte_trial_135.func.sdc
-common_qte_top_135 := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/top_135/settings.tcl \
-	constraints/qte_top.sdc constraints/qte_top_135.func.sdc
+common_qte_trial_135 := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/trial/settings.tcl \
+	flow/trial_135/settings.tcl constraints/qte_trial.sdc constraints/qte_trial_135.func.sdc
+common_qte_top_135 := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/top/settings.tcl \
+	flow/top_135/settings.tcl constraints/qte_top.sdc constraints/qte_top_135.func.sdc
 
 grade_partition_lef := $(GRADE_DIR)/qte_trial/qte_trial.lef
 grade_partition_libs := $(foreach corner,$(PARTITION_CORNERS),$(GRADE_DIR)/qte_trial/qte_trial_$(corner).lib)
