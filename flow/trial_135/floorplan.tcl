@@ -1,4 +1,7 @@
 # Trial partition floorplan of the 135 MHz grade
+# The released floorplan scripts are inputs of releases 1.0 and 1.1 and
+# stay as they are, so this one repeats their steps with the grade's own
+# outline, pins and spare cells.
 
 source [file join [file dirname [info script]] .. setup.tcl]
 
