@@ -18,7 +18,8 @@ GRADE_PERIOD := 7.407
 
 .PHONY: grade-src grade-synth grade-layout grade-handoff grade-checks signoff-qte_trial_135 signoff-qte_top_135 \
 	check-grade-constraints check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports \
-	check-grade-handoff-pins check-grade-handoff-timing check-grade-own check-grade-layout check-grade-paths grade-release grade-power-slow
+	check-grade-handoff-pins check-grade-handoff-timing check-grade-own check-grade-layout check-grade-paths grade-release grade-power-slow \
+	grade-review-bench check-grade-placed-trial
 
 # Patched sources: release 1.1's copy, then the grade's patch
 $(GRADE_DIR)/src.digest: $(ECO_SRC)/applied FORCE
@@ -199,6 +200,11 @@ check-grade-layout: $(GRADE_DIR)/qte_trial/place.odb $(GRADE_DIR)/qte_top/place.
 		$(call grade_env,qte_top) DATABASE=$(GRADE_DIR)/qte_top/$$stage.odb \
 			$(ROUTER) -exit flow/checks/layout_check.tcl || status=1; \
 	done; exit $$status
+
+# The partition alone at its first placement, for CI: utilization at most
+# 53% before any routing (design review, finding GR-2)
+check-grade-placed-trial: $(GRADE_DIR)/qte_trial/place.odb
+	$(call grade_env,qte_trial) DATABASE=$< $(ROUTER) -exit flow/checks/layout_check.tcl
 
 # Slack of the paths that the plan's period table names, and the SRAM clock
 # advance, at the slow corner of each level

@@ -49,6 +49,12 @@ step placed-sanity make placed-sanity-qte_trial
 step layout-check make layout-check-qte_trial
 step equivalence make equiv
 
+# The grade's partition through global placement, its floorplan targets
+# and its constraints before routing
+step place-trial-135 make check-grade-placed-trial
+step early-trial-135 signoff run signoff/qte_trial_135.toml --early "$build/135/qte_trial/place.def" \
+    --out "$build/signoff/qte_trial_135.early"
+
 # Constraints of both levels before routing
 step early-trial make early-qte_trial EARLY_qte_trial="$build/qte_trial/place.def"
 step placed-views make placed-views
