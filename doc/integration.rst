@@ -726,7 +726,7 @@ partitions' power from their typical runs.
      - 86.71 mW (15.41 mW)
 
 Power rises with the clock, 17.5% for 17.4% more cycles a second, since
-the workload is the same. Static IR drop is 0.076% at the top and 0.039% in
+the workload is the same. Static IR drop is 0.076% at the top and 0.038% in
 a partition at the typical corner, well within the 1.5% that each level
 may take.
 

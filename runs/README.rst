@@ -234,6 +234,76 @@ first column.
      - 0
      - 366,930 at the ECO's top
      - 11,369, 17,635, 18,503
+   * - `release 2.0`_
+     - qte_trial_135, qte_top_135
+     - first layout of the 135 MHz grade, before spare cells, sign-off's
+       timing, structure and equivalence checks alone
+     - +0.615, +0.472
+     - 0
+     - +0.041, +0.038
+     - 0
+     - 0
+     - not measured
+     - not measured
+   * - `release 2.0`_
+     - qte_trial_135
+     - whole sign-off with spare cells in the development build, SIGNOFF
+       PASS
+     - +0.690
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 193,098
+     - 11,411
+   * - `release 2.0`_
+     - qte_top_135
+     - whole sign-off in the development build, SIGNOFF FAIL: two antenna
+       violations that the router's check missed, and the partition's
+       report named as a folder where a file is wanted (DRC, LVS, power,
+       drop and levels could not run)
+     - +0.182
+     - 0
+     - +0.078
+     - 0
+     - not run
+     - 372,729
+     - 19,134
+   * - `release 2.0`_
+     - qte_top_135
+     - antenna repair on the routed database, then sign-off's antenna,
+       DRC, LVS, power, drop and levels checks, all passed
+     - +0.182
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 372,739
+     - 19,136
+   * - `release 2.0`_
+     - qte_trial_135, qte_top_135, and qte_trial, qte_top, qte_top_eco
+     - ``make signoff`` from a clean checkout of 129d600, whole sign-off
+       with ``--record`` of all five configurations and every own check,
+       then the release bars on both grade levels
+     - +0.690, +0.182 (grade)
+     - 0
+     - +0.067, +0.078 (grade)
+     - 0
+     - 0
+     - 193,098 and 372,739 (grade)
+     - 11,411 and 19,136 (grade)
+   * - `release 2.0`_
+     - qte_trial_135, qte_top_135, and qte_trial, qte_top, qte_top_eco
+     - ``make signoff`` from a clean checkout of dd16778 on the machine
+       that replaced the first, then the release bars on both grade
+       levels; every recorded figure as in the run of 129d600
+     - +0.690, +0.182 (grade)
+     - 0
+     - +0.067, +0.078 (grade)
+     - 0
+     - 0
+     - 193,098 and 372,739 (grade)
+     - 11,411 and 19,136 (grade)
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -249,13 +319,15 @@ runs' size check and the reference build record.
 .. _release: 2026-12-21-release.rst
 .. _ECO trials: 2026-12-21-eco.rst
 .. _release 1.1: 2026-12-22-release-1.1.rst
+.. _release 2.0: 2026-12-22-release-2.0.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
 .. _project checks: 2026-12-21-checks.rst
 
-Layout pictures and short excerpts of the sign-off reports of release 1.1's
-run are in ``2026-12-22-release-1.1/``, those of release 1.0's run in
+Layout pictures and short excerpts of the sign-off reports of release 2.0's
+run are in ``2026-12-22-release-2.0/``, those of release 1.1's run in
+``2026-12-22-release-1.1/``, those of release 1.0's run in
 ``2026-12-21-release/``, and those of the earlier sign-off in
 ``2026-12-21-layout/`` and ``2026-12-21-signoff/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main

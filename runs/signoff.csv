@@ -15,6 +15,24 @@ qte_top,setup_slack_ns,1.24694
 qte_top,synth_cells,13444
 qte_top,timed_endpoints,17338
 qte_top,wire_length_um,1.65361e+06
+qte_top_135,bench_bounds_checked,91464
+qte_top_135,bench_choices_checked,240
+qte_top_135,bench_cycles_per_mb,192
+qte_top_135,bench_latency_cycles,224
+qte_top_135,cell_area_um2,372739
+qte_top_135,core_area_um2,5.60971e+06
+qte_top_135,die_area_um2,5.69125e+06
+qte_top_135,die_aspect,1.59964
+qte_top_135,excepted_endpoints,1973
+qte_top_135,exceptions,9
+qte_top_135,hold_slack_ns,0.077839
+qte_top_135,max_delays_ns,57.407
+qte_top_135,period_ns,7.407
+qte_top_135,power_mw,105.452
+qte_top_135,setup_slack_ns,0.182498
+qte_top_135,synth_cells,14113
+qte_top_135,timed_endpoints,17365
+qte_top_135,wire_length_um,1.77099e+06
 qte_top_eco,bench_bounds_checked,91464
 qte_top_eco,bench_choices_checked,240
 qte_top_eco,bench_cycles_per_mb,192
@@ -47,3 +65,19 @@ qte_trial,setup_slack_ns,1.61327
 qte_trial,synth_cells,9107
 qte_trial,timed_endpoints,6652
 qte_trial,wire_length_um,644955
+qte_trial_135,bench_bounds_checked,91464
+qte_trial_135,bench_choices_checked,240
+qte_trial_135,bench_cycles_per_mb,192
+qte_trial_135,bench_latency_cycles,224
+qte_trial_135,cell_area_um2,193098
+qte_trial_135,core_area_um2,943644
+qte_trial_135,die_area_um2,966531
+qte_trial_135,excepted_endpoints,0
+qte_trial_135,exceptions,2
+qte_trial_135,hold_slack_ns,0.067113
+qte_trial_135,period_ns,7.407
+qte_trial_135,power_mw,18.6725
+qte_trial_135,setup_slack_ns,0.689947
+qte_trial_135,synth_cells,9164
+qte_trial_135,timed_endpoints,6674
+qte_trial_135,wire_length_um,642974
