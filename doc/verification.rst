@@ -694,8 +694,8 @@ grade levels as over release 1.1's and finds the same survivors. The
 partition's bench and the top's bench together catch 29 of 30 and 19 of 20
 of the partition's mutants, and the top's bench alone 28 of 30 and 14 of
 20, the release bar. Mutants 29 and 108 survive both benches, as in
-release 1.0 (section Mutants), and stand in ``tb/pending``. At the top, 29 of 30 and 18 of 20 are caught, with
-survivors 2, 94 and 101. With the release bars mutant 23, which the
+release 1.0 (section Mutants), and stand in ``tb/pending``. At the top,
+29 of 30 and 18 of 20 are caught, with survivors 2, 94 and 101. With the release bars mutant 23, which the
 recorded runs prove equivalent, counted as a survivor too in the release
 bars of the clean run of 129d600, so the top scored 28 of 30 there; in
 those of the second clean run, of dd16778, the survivors were 2, 94 and

@@ -64,7 +64,9 @@ run, and those of releases 1.0 and 1.1, stand in
 the first run's sums were not kept, so the two clean runs are compared by
 their recorded figures alone. Short excerpts of the reports are in
 ``2026-12-22-release-2.0/`` with pictures of both routed levels and of
-their spare cells, drawn alone among the blocks and SRAMs.
+their spare cells, drawn alone among the blocks and SRAMs; the pictures
+and the excerpts of the whole runs and own checks are from the run of
+129d600, and ``checks.txt``'s lines all recur in the log of dd16778.
 
 Development
 -----------

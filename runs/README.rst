@@ -237,7 +237,8 @@ first column.
    * - `release 2.0`_
      - qte_trial_135, qte_top_135
      - first layout of the 135 MHz grade, before spare cells, sign-off's
-       timing, structure and equivalence checks alone
+       timing, structure and equivalence checks alone (development build
+       of uncommitted work ahead of b8ec22a, which added the spare cells)
      - +0.615, +0.472
      - 0
      - +0.041, +0.038
@@ -248,7 +249,7 @@ first column.
    * - `release 2.0`_
      - qte_trial_135
      - whole sign-off with spare cells in the development build, SIGNOFF
-       PASS
+       PASS (work between b8ec22a and 73e3f52)
      - +0.690
      - 0
      - +0.067
@@ -261,7 +262,7 @@ first column.
      - whole sign-off in the development build, SIGNOFF FAIL: two antenna
        violations that the router's check missed, and the partition's
        report named as a folder where a file is wanted (DRC, LVS, power,
-       drop and levels could not run)
+       drop and levels could not run) (work between b8ec22a and 73e3f52)
      - +0.182
      - 0
      - +0.078
@@ -272,7 +273,8 @@ first column.
    * - `release 2.0`_
      - qte_top_135
      - antenna repair on the routed database, then sign-off's antenna,
-       DRC, LVS, power, drop and levels checks, all passed
+       DRC, LVS, power, drop and levels checks, all passed (the repair and
+       report path that 73e3f52 committed)
      - +0.182
      - 0
      - +0.078
