@@ -58,6 +58,10 @@ levels (its figure ``all_levels_cells``). The sky130 reference, synthesized
 flat from the same RTL, has 41,233 cells (9,739 registers).
 
 The requirements estimated 79,000 placed cells, as 4 x 16,500 + 13,000.
+The specification's ``cells`` figure of each level (33,000 a partition and
+26,000 at the top) is a ceiling set at twice the estimate on purpose,
+because synthesis settings alone move the count by half, so it is no
+misstatement and nothing is pending on it.
 The block as built places about 4 x 11,257 + 18,581 = 63,600. The partition
 has 55% of its planned 16,500 cells. No function is missing from it, since
 every unit of the specification is built and tested, so the planned size
@@ -477,7 +481,9 @@ at its edge.
 
 The top's ports are assumed to be driven by ``sg13g2_buf_4`` and loaded with
 10 fF on the west and east edges and 20 fF on the north edge and the scan
-pins. Scan ports are timed in ``shift`` only, at 50 ns.
+pins. Scan ports are timed in ``shift`` only, at 50 ns. Driver and load are
+our own assumption about the neighbours, so the specification's port
+entries leave them out and each configuration adds them.
 
 Each partition port gets half the period on each side of the partition pin,
 8.695 / 2 = 4.35 ns, counted from the mean clock arrival. Since every
