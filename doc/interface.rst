@@ -26,7 +26,8 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - Core clock, 115 MHz (8.695 ns), 20 MHz in scan shift.
+     - Core clock, 115 MHz (8.695 ns) in releases 1.0 and 1.1 and 135 MHz
+       (7.407 ns) in releases 2.0 and 2.1, 20 MHz in scan shift.
    * - ``clk_mux``
      - in
      - Link clock, 27 MHz (37.037 ns), asynchronous to ``clk_core``, 20 MHz in
@@ -237,7 +238,9 @@ word. Its fields are:
      - Per channel: drain per macroblock, 16.16 fixed point, {stage[11:0], P}.
    * - 8
      - CLEAR
-     - Clears ``out_error_flags`` and ``out_drop_count``.
+     - Clears ``out_error_flags`` and ``out_drop_count``, except for a
+       misaddressed allocation on its edge (release 2.1, see `Misaddressed
+       allocations`_).
    * - 9 to 15
      - reserved
      - Ignored, sets ``out_error_flags[4]``.
@@ -439,7 +442,8 @@ East output
    * - ``out_error_flags``
      - 6
      - Sticky status (see `Protocol errors`_). Bit 4 also covers an east
-       queue overflow.
+       queue overflow, and from release 2.1 a misaddressed allocation (see
+       `Misaddressed allocations`_).
    * - ``out_drop_count``
      - 8
      - Dropped macroblocks, saturating at 255.
@@ -506,7 +510,8 @@ North link
 All ``mux_*`` ports are on ``clk_mux``. Both directions cross to the core
 with a four-phase handshake on synchronized request and acknowledge levels,
 with the data held still while the request is up. An allocation for channel
-12 to 15 is taken and ignored. An allocation writes only the drain bytes of
+12 to 15 is taken and writes nothing (release 2.1 flags it, see
+`Misaddressed allocations`_). An allocation writes only the drain bytes of
 the channel's VBV record. The core copies it on the edge it sees the
 request and writes it within three cycles, since only the macroblock slots go
 ahead of it. It applies from the first decision whose record read follows
@@ -522,6 +527,59 @@ link is in reset, pictures keep closing and their messages wait in the
 core's slots. A message that was in flight when the link was reset is sent
 again, so the multiplexer can see it twice if it had taken it just before the
 reset.
+
+Misaddressed allocations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1, the metal revision of the 135 MHz part, an allocation for
+channel 12 to 15 is still taken and still writes nothing, and it also sets
+``out_error_flags[4]``, as an ignored per-channel configuration word does.
+Release 2.0 and the 115 MHz part (releases 1.0 and 1.1) take such an
+allocation without any trace, so on those parts a low bit 4 says nothing
+about allocations. Every other behaviour at the ports is the same in
+releases 2.0 and 2.1, cycle for cycle.
+
+The flag is set on the core edge of the allocation's SRAM slot, the edge on
+which an allocation for channel 0 to 11 would be written. Counting the
+``clk_core`` rising edges after the ``clk_mux`` edge on which the link takes
+the allocation, ``out_error_flags[4]`` is first high after edge 5, 6, 7 or 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Step
+   * - 2 or 3
+     - The request passes the core's two-flop synchronizer. The third edge
+       is needed when the first ``clk_core`` edge falls too close to the
+       ``clk_mux`` edge for the first flop to take the new level.
+   * - 1
+     - The core copies channel and drain.
+   * - 1 to 3
+     - The slot. Steps 8 and 9 of a macroblock's decision own the SRAM, so
+       an allocation waits up to two edges for them (step 17 is alone).
+   * - 1
+     - The east output register.
+
+The window holds for an allocation that the link takes while both resets
+are high. An allocation taken after ``rst_mux_n`` falls, in the edges before
+``mux_alloc_ready`` drops, reaches the core before the link enters reset and
+sets the flag in the same window. An allocation taken before the core enters
+reset (edge k+37 after ``rst_core_n`` falls) sets the flag in the same window
+if its slot comes before that edge, and the core reset then clears the flag
+with the others.
+
+A CLEAR word wins over every other event of its own edge, but not over this
+one. The allocation arrives from another clock, so firmware cannot keep its
+own words apart from it. A CLEAR word sampled at the west pins on edge s
+clears the flags at the east port after edge s+2, and an allocation whose
+slot is edge g shows its flag there after edge g+1. When the CLEAR word is
+sampled on the edge just before the slot (s = g-1), both show after the
+same edge, and the flags are then 0 except bit 4, which is 1. A CLEAR word
+sampled earlier clears the flags first and the allocation sets bit 4
+after it, and one sampled later clears bit 4 again. Back-to-back
+allocations each set the flag, each in its own window, since the link
+passes one allocation at a time.
 
 Ordering
 --------
