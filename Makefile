@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/metal_eco.mk
 include checks/checks.mk
 
 # Synthesis
