@@ -43,6 +43,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/metal_eco.mk
+-include flow/release_2.1.mk
 include checks/checks.mk
 
 # Synthesis
@@ -146,6 +147,7 @@ release:
 	signoff run signoff/qte_top.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top.release
 	signoff run signoff/qte_top_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top_eco.release
 	$(MAKE) --no-print-directory grade-release
+	$(MAKE) --no-print-directory eco-135-release
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
@@ -157,12 +159,13 @@ OWN_CHECKS ?= checks
 # $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
 # goes on, so one run shows every miss; the run fails at the end.
 # make signoff-2.0 runs the grade's stages alone.
+# Release 2.1's stages come last, and make signoff-2.1 runs them alone.
 # The own checks read the routed databases, and the port traces include the
 # netlists of the layout.
 SIGNOFF_STAGES := $(GRADE_STAGES) synth ref layout handoff check-handoff-timing equiv signoff-qte_trial \
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
-	check-eco-handoff-pins check-eco-own eco-power-slow
+	check-eco-handoff-pins check-eco-own eco-power-slow $(RELEASE_21_STAGES)
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 # $(call run_stages,STAGES,LIST)

@@ -42,6 +42,11 @@ step signoff-top-135-function signoff run signoff/qte_top_135.toml -j 8 \
 step signoff-trial-135-function signoff run signoff/qte_trial_135.toml -j 8 \
     --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_trial_135"
 
+# The same on release 2.1's patched copy of the grade's top
+step eco-135-sources make eco-135-src
+step signoff-eco-135-function signoff run signoff/qte_top_135_eco.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_top_135_eco"
+
 # The partition through global placement, then its placed netlist
 step synth make synth
 step place-trial make place-trial
