@@ -314,3 +314,87 @@ build and of its clean run (``runs/2026-12-22-release-2.0.rst``).
        1.1's.
      - The integration notes, section Release 2.0, and ``make
        check-grade-handoff-timing`` on the grade's hand-off views.
+
+Review of the metal-only ECO
+----------------------------
+
+The plan's section Metal-only ECO on the 135 MHz grade was reviewed before
+the change was made, looking for ways in which a metal-only revision of
+release 2.0 could change more than the plan says, or hide the new flag.
+Five faults were found and fixed as below. The runs named are those of the
+development build of release 2.1 and of its clean run
+(``runs/2026-12-22-release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The router, let loose on the routed top, also moves neighbouring
+       nets and clock trunks. Sign-off's frozen check compares no wires
+       unless it is given ``layers``, so it passes while extra masks
+       change, the clock arrival beside the rate controller moves, and
+       hold (+0.078 ns at the fast corner) fails with no hold buffer
+       allowed.
+     - high
+     - The ECO stage routes the changed nets alone in a scratch session
+       in which every other net, clock nets included, is special wiring,
+       and splices only their wiring into release 2.0's DEF. New wires keep
+       1 um from clock wires: without that spacing, coupling moved 713
+       register clock arrivals by up to 24 ps at the slow corner, and with
+       it by 0.8 ps at most. ``[frozen] layers`` names every layer that the
+       change leaves alone.
+     - Sign-off's frozen check with ``layers`` at the end of ``make
+       eco-135`` and in the whole run; ``make eco-135-timing`` (the
+       record's table of hold, worst setup and insertion delay beside
+       release 2.0's).
+   * - ER-2
+     - An allocation event on the edge of a CLEAR word is cleared with it,
+       since in the input unit the clear wins over the cycle's events, so
+       the misaddressed allocation is invisible again. Firmware cannot
+       avoid it, because the core edge comes from the synchronizer.
+     - high
+     - The allocation's event sets the flag also on a CLEAR edge, in the
+       specification, the model and the RTL patch.
+     - ``+test=misaddressed_clear`` (three runs) and
+       ``+test=misaddressed_all``, which put a CLEAR word before, on and
+       after the slot's edge, on the patched RTL, the sky130 reference and
+       the synthesized and routed netlists (``make
+       check-eco-135-ports-misaddressed``, ``make check-eco-135-ports``);
+       the planted fault that clears the flag on that edge fails them
+       (``make eco-135-bench-faults``).
+   * - ER-3
+     - The core edge that takes an allocation moves by two or three edges
+       with the clock phase, and by up to two more with the rate
+       controller's slots, so a bench that expects the flag on one edge
+       fails on correct RTL and netlists.
+     - medium
+     - The specification gives a window of ``clk_core`` edges counted from
+       the ``clk_mux`` edge that takes the allocation (5 to 8), and the
+       bench checks every misaddressed allocation against it, with other
+       status events kept out of the window or ordered by the CLEAR rule.
+     - ``+test=misaddressed_phase`` at three ``clk_mux`` phases and
+       periods, and slot waits of 0, 1 and 2 edges in
+       ``+test=misaddressed``; the same runs on the netlists.
+   * - ER-4
+     - Release 2.0 is a sold 135 MHz part with the same pins and no version
+       register. Firmware written for 2.1 reads a low bit 4 on a 2.0 card
+       as no misaddressed allocation.
+     - medium
+     - Release 2.1 replaces 2.0 in production as a new mask revision. The
+       integration notes say that firmware learns part and revision from
+       the card, and that a low bit 4 on release 2.0 or the 115 MHz part
+       says nothing about allocations.
+     - The integration notes, section Release 2.1.
+   * - ER-5
+     - The ECO stage was to prove the frozen items with a script of its
+       own, a copy of sign-off's frozen check that could disagree with it.
+     - medium
+     - The stage ends with ``signoff run signoff/qte_top_135_eco.toml
+       --only frozen`` in its own output folder and fails when that fails.
+     - ``make eco-135``.

@@ -744,3 +744,40 @@ inputs tied through the group's tie cells. A change disconnects the inputs
 that it needs from the ties and routes them, so only metal and via layers
 change. The spare flops are on the scan chains; using one as a functional
 flop keeps it on its chain, with its data input taken from the new logic.
+
+Release 2.1: metal revision of the 135 MHz part
+-----------------------------------------------
+
+Release 2.1 is a new mask revision of the 135 MHz part and replaces
+release 2.0 in production. It changes one behaviour at the pins: an
+allocation on the north link for channel 12 to 15 is still taken and
+still writes nothing, and it now also sets ``out_error_flags[4]``, even on
+the edge of a CLEAR word (the specification, section Misaddressed
+allocations). Everything else at the pins is release 2.0's, cycle for
+cycle. The 115 MHz part keeps release 1.1's function.
+
+The block has no version register, and releases 2.0 and 2.1 have the same
+pins. Firmware must therefore learn the part and its revision from the
+card, not from the block. On release 2.0 and on the 115 MHz part (releases
+1.0 and 1.1) a low bit 4 says nothing about allocations, since those parts
+take a misaddressed allocation without any trace. Firmware that reads bit 4
+as the multiplexer's health must do so only on release 2.1. The flag is
+first high at the east port after the 5th to 8th ``clk_core`` edge from the
+``clk_mux`` edge that takes the allocation, so a status read that follows
+an allocation should wait at least eight core cycles.
+
+The change is metal only, so for integration nothing else moves. The die,
+the pins with their shapes and layers, the pin order, the power pins and
+the placed cells are release 2.0's, and ``make
+check-eco-135-handoff-pins`` holds the abstract and pin order to release
+2.0's hand-off. Five masks change (Metal1, Via1, Metal2, Via2 and Metal3).
+The clock tree is release 2.0's, and its insertion delay at the top's
+registers is the same at every corner to 1 ps, so the budgets and the
+figures of section Release 2.0 apply unchanged.
+
+The hand-off views of release 2.1 are built by ``make eco-135-handoff``
+into ``build/handoff-2.1``, with the same files as release 2.0's. In
+``qte_top_spare_cells.txt`` a last column marks the four spare cells that
+the change uses (``spare_10_mux2``, ``spare_03_buf_1``, ``spare_09_buf_1``
+and ``spare_08_mux2``), so a later metal change takes its cells from the
+rest. The partition's views are release 2.0's.

@@ -1300,3 +1300,53 @@ spread evenly over the free rows. The spare cells are placed fixed and
 marked do-not-touch, except the flops, which the chain stitcher and the
 clock tree must still connect. A spare list of each level, with every
 cell's master and place, is part of the hand-off.
+
+Metal-only ECO on the 135 MHz grade
+-----------------------------------
+
+Release 2.1 is a new mask revision of the 135 MHz part that changes one
+thing at its ports: an allocation for channel 12 to 15 now sets
+``out_error_flags[4]`` (the specification, section Misaddressed
+allocations). It replaces release 2.0 in production. The 115 MHz part
+keeps release 1.1's function, because it has no spare cells and would take
+this change only by a full-layer ECO.
+
+The change is made on release 2.0's routed top from its spare cells and new
+wiring alone. Every base layer, every placed cell, the clock tree, the pins
+and the outline stay release 2.0's, and so do the partitions. The RTL,
+model and bench changes are one patch, ``eco/release-2.1.patch``, which
+make applies to a copy of release 2.0's sources in ``build/135eco/src``.
+The sky130 reference is synthesized from the patched copy too.
+
+Function in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the RTL the rate controller flags the slot of an allocation for channel
+12 to 15 (``alloc_misaddressed = alloc_go && alloc_channel_q >= 12``), and
+the input unit ORs that into bit 4 of its sticky flags, also on the edge of
+a CLEAR word. In release 2.0's netlist both terms already exist as nets
+beside the rate controller: ``alloc_go`` drives the VBV write-data select,
+and the inverted test of the channel's two upper bits feeds the SRAM
+enable. The flag register's next state is one net on the west side. The
+queue's overflow term is no help here, because synthesis formed it on the
+west side from the queue's ``full`` level, so the long east-to-west net
+carries ``full`` and cannot carry a second event.
+
+The path therefore runs about 1.5 mm along the north band, from the rate
+controller's corner (x = 2,100 um) to the input unit (x = 640 um). A MUX2
+of the spare group beside the rate controller forms the event, two spare
+buffers of the groups on the way repeat it, and a MUX2 of the group beside
+the input unit selects 1 for the flag's next state when the event is high.
+That is four spare cells, and no tie cell takes a new load.
+
+Layers
+~~~~~~
+
+Each changed layer is a mask. Every cell pin is on Metal1, so a spare pin
+that is reconnected needs Via1 and its Metal1 enclosure, and Metal2 is the
+first layer that can carry a wire without crossing the pins of the rows.
+Metal2 runs north to south, so a wire along the band also needs Metal3 and
+Via2. The change is therefore routed on Metal2 and Metal3 alone, with the
+router held to them, and changes five masks: Metal1, Via1, Metal2, Via2
+and Metal3. Metal4 and above, with their vias, stay release 2.0's, and
+sign-off's frozen check names each of them.

@@ -68,8 +68,12 @@ Runs
 ----
 
 Every run takes ``+period_ns`` as the ``clk_core`` period (8.695 ns when
-absent, and the first one given wins) and has a watchdog. ``clk_mux`` runs at 37.037 ns with a phase that
-depends on the seed.
+absent, and the first one given wins) and has a watchdog. ``clk_mux`` runs at 37.037 ns. Its phase was
+meant to follow the seed, but the bench sets it only after the clock
+process has read it, so every run starts ``clk_mux`` with its first rising
+edge at 18.519 ns. The locked bench keeps this, because a fix would change
+every run's port traces. Release 2.1's bench part adds ``+mux_period_ns``
+and ``+mux_phase_ns`` for its own runs (section Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -717,3 +721,132 @@ grade's own: ``make check-grade-ports`` runs every run of the locked bench
 at 7.407 ns on the grade's sky130 reference, its synthesized and routed IHP
 netlists and release 1.1's patched RTL, and all four give the same traces
 at every pin, the north link included (the design review, finding GR-1).
+
+Release 2.1
+-----------
+
+From release 2.1 an allocation for channel 12 to 15 sets
+``out_error_flags[4]``. The bench judges the flag at the ports, apart from
+the model. Every ``clk_mux`` edge on which ``mux_alloc_valid`` and
+``mux_alloc_ready`` are both high with such a channel opens a window. The
+window counts the ``clk_core`` rising edges that come strictly later in
+time, so a core edge at the same instant as the take is not edge 1. The run
+fails if bit 4 is first high after edge 1 to 4, is still low after edge 8,
+or is unknown. A window whose flag was already set at the take closes
+unjudged, and each run states how many of those it plans. A window that a
+core reset cuts short is not judged either. The specification allows that
+case only for a slot after edge k+37, which no run reaches.
+
+The window does not say which of its edges the slot takes, so the model
+cannot place the flag by itself. Once the flag shows at the port, the bench
+hands that edge to the model, which mends its status history behind it. A
+CLEAR word taken at the pins on the same edge keeps bit 4 and clears the
+rest, and the first CLEAR word or core reset after it clears bit 4 again.
+The bench reads a CLEAR word's edge at the port as well, on the edge where
+every other flag and the drop count fall to 0. Every run that sends such
+allocations starts with a CLEAR word that has a stray pair to clear, and
+fails if two CLEAR words ever show after different numbers of edges. In the
+RTL that number is 2, so a CLEAR word taken at the pins one edge before the
+slot shares the slot's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``misaddressed``
+     - 16 lone allocations, four on each channel of 12 to 15, with drains of
+       0, all ones and two others. Then 65 allocations on the cycles 186 to
+       210 after a macroblock's first pair, each trial starting just after a
+       ``clk_mux`` edge with 2 to 6 idle cycles before the macroblock. The
+       slot then waits 0, 1 or 2 edges for steps 8, 9 and 17, and the run
+       fails unless the flags show on at least three different edges of the
+       window. Last come allocations for channels 12 to 15, each followed
+       by a rate probe of channel 0 to 3, whose decision would change if
+       the allocation wrote the record that shares its low channel bits.
+   * - ``misaddressed_clear``
+     - A CLEAR word 0 to 9 cycles after each allocation is seen taken, with
+       a stray pair before it so its edge shows. This is done 40 times
+       without traffic, and 80 times with the allocation 1 or 3 cycles after
+       a macroblock and the CLEAR word 0 to 7 cycles after the take. The run
+       counts CLEAR words that show before the flag,
+       on its edge and after it. It fails unless each kind occurs and one
+       CLEAR word meets a slot that waited.
+   * - ``misaddressed_pairs``
+     - Two to four allocations offered together, so each is taken as soon
+       as the link is ready again (7 ``clk_mux`` edges apart). A CLEAR word
+       goes out as soon as each flag shows, so every allocation is judged
+       in its own window. The pairs mix channels 12 to 15 with channels 0 to
+       3, whose drains must be written, as rate probes show. One pair has no
+       CLEAR word between its allocations, and its second window is the one
+       planned to close unjudged.
+   * - ``misaddressed_resets``
+     - An allocation taken on the ``clk_mux`` edge after ``rst_core_n``
+       falls. Its flag shows in its window, and the core reset clears it at
+       edge k+37. Another allocation is offered during the core reset and
+       taken after it. Then 11 link resets, with the allocation offered 0
+       to 20 cycles after ``rst_mux_n`` falls. Early ones are taken before
+       ``mux_alloc_ready`` drops, and late ones after the link returns. The
+       run fails unless at least one allocation is taken after each pin
+       falls.
+   * - ``misaddressed_phase``
+     - 64 lone allocations. The run fails unless the first ``clk_core``
+       edge after the take falls in each eighth of the ``clk_core`` period
+       at least once.
+   * - ``misaddressed_all``
+     - All of the above in one run, the resets last, with every coverage
+       rule of the others.
+
+Runs with these tests are given ``+period_ns`` (7.407, 8.695 and 16 ns), so
+they run the same under ``make bench`` and under the release's bench rule.
+At 7.407 ns ``clk_mux`` is nearly five periods of ``clk_core``, so the phase
+between them hardly moves within a short run. The phase runs at that period
+therefore take ``+mux_period_ns`` (37.0 or 37.1 ns) and may take
+``+mux_phase_ns``. Without these ``clk_mux`` keeps its old start.
+
+Readings taken for the flag:
+
+* In a simulation without delays the request always passes the
+  synchronizer in two edges, so the flag is first high after edge 5, 6 or
+  7 and never after edge 8. A flag set one edge late in every case stays
+  inside the window, and no port check can tell it from a synchronizer
+  that takes three edges.
+* The bench takes a CLEAR word's edge from the port as above, which the
+  specification's rule (a CLEAR word sampled on edge s shows after edge
+  s+2) matches.
+
+Sign-off takes twelve runs at most from a design file, so
+``designs/qte_top_135_eco.json`` holds the locked eleven and
+``+test=misaddressed_all +seed=12``, and the twelve focused runs stand in
+``designs/qte_top_135_eco_misaddressed.json``. The make targets run them
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What must hold
+   * - ``make eco-135-bench``
+     - The twelve runs of the design file pass on the patched RTL.
+   * - ``make eco-135-bench-misaddressed``
+     - The twelve focused runs pass on the patched RTL.
+   * - ``make eco-135-bench-release-2.0``
+     - On release 2.0's RTL the locked eleven pass and all thirteen new
+       runs fail in the window check.
+   * - ``make eco-135-bench-faults``
+     - Six faults planted in copies of the patched RTL (the CLEAR edge not
+       exempt, the CLEAR keeping the other flags, the flag two edges late,
+       the flag on the copy edge, channel 12 not flagged, and channels 12
+       to 15 writing channels 0 to 3) each fail the runs named for them.
+   * - ``make check-eco-135-ports``
+     - Port traces of the sky130 reference, the synthesized and routed IHP
+       netlists and the patched RTL are equal in all twelve runs, and the
+       routed netlist equals release 2.0's RTL in the locked eleven, none
+       of which offers an allocation for channel 12 to 15
+       (``checks/alloc_channels.py`` fails on any such offer).
+   * - ``make check-eco-135-ports-misaddressed``
+     - The same four builds are equal in the twelve focused runs.
+
+A fault that sets the flag one edge late in every case survives every run,
+as the readings above explain. It is listed as a weakness of the bench, not
+as a pending row, since it is no mutant of sign-off's draw.
