@@ -59,15 +59,20 @@ eco-135-synth: $(RELEASE_21_TOP)/synth.v $(RELEASE_21_DIR)/ref_sky130/synth.v
 # it, so a run that sets its own period keeps it.
 RELEASE_21_BENCH_DIR := $(RELEASE_21_DIR)/bench
 
-eco-135-bench: $(RELEASE_21_SRC)/applied
-	@mkdir -p $(RELEASE_21_BENCH_DIR)
+# $(call release_21_bench,DESIGN,DIR)
+define release_21_bench
+	@mkdir -p $(2)
 	@$(PYTHON) -c 'import json, sys; \
 		runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
 		json.dump({"generated": "by flow/release_2.1.mk from " + sys.argv[1], \
 			"bench": {"plusargs": [run + " +period_ns=" + sys.argv[2] for run in runs]}}, sys.stdout, indent=2)' \
-		$(RELEASE_21_DESIGN) $(GRADE_PERIOD) > $(RELEASE_21_BENCH_DIR)/runs.json
-	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(RELEASE_21_BENCH_DIR)/runs.json BENCH_DIR=$(RELEASE_21_BENCH_DIR) \
+		$(1) $(GRADE_PERIOD) > $(2)/runs.json
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(2)/runs.json BENCH_DIR=$(2) \
 		BENCH_FILES="$(RELEASE_21_BENCH_FILES)" TOP_RTL="$(RELEASE_21_TOP_RTL)"
+endef
+
+eco-135-bench: $(RELEASE_21_SRC)/applied
+	$(call release_21_bench,$(RELEASE_21_DESIGN),$(RELEASE_21_BENCH_DIR))
 
 # The misaddressed-allocation runs that the design file has no room for,
 # since sign-off takes twelve runs at most
@@ -81,14 +86,7 @@ RELEASE_21_BENCH_SCRIPT := checks/release_21_bench.sh
 RELEASE_21_MISADDRESSED_DIR := $(RELEASE_21_DIR)/bench-misaddressed
 
 eco-135-bench-misaddressed: $(RELEASE_21_SRC)/applied
-	@mkdir -p $(RELEASE_21_MISADDRESSED_DIR)
-	@$(PYTHON) -c 'import json, sys; \
-		runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-		json.dump({"generated": "by flow/release_2.1.mk from " + sys.argv[1], \
-			"bench": {"plusargs": [run + " +period_ns=" + sys.argv[2] for run in runs]}}, sys.stdout, indent=2)' \
-		$(RELEASE_21_MISADDRESSED) $(GRADE_PERIOD) > $(RELEASE_21_MISADDRESSED_DIR)/runs.json
-	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(RELEASE_21_MISADDRESSED_DIR)/runs.json \
-		BENCH_DIR=$(RELEASE_21_MISADDRESSED_DIR) BENCH_FILES="$(RELEASE_21_BENCH_FILES)" TOP_RTL="$(RELEASE_21_TOP_RTL)"
+	$(call release_21_bench,$(RELEASE_21_MISADDRESSED),$(RELEASE_21_MISADDRESSED_DIR))
 
 # The patched bench on release 2.0's RTL, where the locked runs must pass and
 # every misaddressed run must fail in its window check, and on faults planted

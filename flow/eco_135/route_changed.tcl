@@ -19,14 +19,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $flow_dir outline.tcl]
 source [file join $flow_dir top settings.tcl]
 
-read_lef $::env(CELL_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(CELL_DIR)/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $::env(SRAM_DIR)/lef/$macro.lef
-}
-foreach block $blocks {
-    read_lef $::env(BLOCK_DIR)/$block/$block.lef
-}
+source [file join $flow_dir read_views.tcl]
 set_thread_count $::env(THREADS)
 proc dbu {um} {
     return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
