@@ -1,12 +1,7 @@
-# Picture of release 2.1's top: the nets that the metal-only ECO routed or
-# tapped, drawn alone, and the spare cells that it used, marked, among the
-# blocks and SRAMs. The batch viewer has no highlight, so the loaded copy
-# loses every other cell and every other net's wire; each used spare cell
-# also gets a box of Metal2 obstructions, which the viewer fills in that
-# layer's red, since a cell is under a pixel at this size.
-#
-# Environment: OUT_DIR (final.def, eco_cells.txt, eco_nets.txt), CELL_DIR,
-# SRAM_DIR, BLOCK_DIR, PICTURE_PNG.
+# Release 2.1's top with the changed nets and the used spare cells marked
+# The batch viewer has no highlight, so every other cell and wire is taken
+# out of the loaded copy, and each used spare gets a box of Metal2
+# obstructions, since a cell is smaller than a pixel at this size.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set out_dir $::env(OUT_DIR)

@@ -1,19 +1,10 @@
-# Scratch session of release 2.1's metal-only ECO: routes the changed nets
-# alone, on the ECO's layers, around every other net held as it is
+# Scratch routing of release 2.1's changed nets, every other net held
 # The router, let loose on a routed database, moves neighbours and clock
-# trunks, whatever their wire type or dont_touch. So this session reads the
-# connected DEF (eco_def.py connect), turns every net that the change does
-# not touch special, with its shapes as special wires, routes the changed
-# nets, and writes its DEF, from which eco_def.py splice takes the changed
-# nets' wiring alone. A tapped net (an existing net that gets a new pin)
-# keeps its own wiring, held like the others: its new pins go on a stub net
-# of this session that ends on a pin placed on the net's own wire at the tap
-# named in the spec, so the stub reaches the net there on the ECO's layers,
-# and splice adds the stub's wiring to the net.
-#
-# Environment: CELL_DIR, SRAM_DIR, BLOCK_DIR (the partition's views), THREADS,
-# CONNECTED (DEF), ROUTE_NETS (eco_def.py's list), LAYERS (as Metal2-Metal3),
-# ROUTED (DEF written), DRC_REPORT, CLOCK_HALO (um).
+# trunks whatever their wire type or dont_touch. So every net that the
+# change does not touch becomes special wiring here, and eco_def.py splice
+# takes back the changed nets' wiring alone. A tapped net keeps its own
+# wires: its new pins go on a stub net that ends on a pin placed on the
+# net's wire at the tap, and splice adds the stub's wiring to the net.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $flow_dir outline.tcl]
