@@ -781,3 +781,9 @@ into ``build/handoff-2.1``, with the same files as release 2.0's. In
 the change uses (``spare_10_mux2``, ``spare_03_buf_1``, ``spare_09_buf_1``
 and ``spare_08_mux2``), so a later metal change takes its cells from the
 rest. The partition's views are release 2.0's.
+
+Power and drop are release 2.0's to the shown digit, since the new path
+switches only on a misaddressed allocation: 105.45 mW at the typical
+corner and 86.71 mW at the slow corner for the block, and 0.076% of static
+IR drop at the top (the whole sign-off of release 2.1's clean run and
+``make eco-135-power-slow``, runs/2026-12-22-release-2.1.rst).

@@ -306,6 +306,31 @@ first column.
      - 0
      - 193,098 and 372,739 (grade)
      - 11,411 and 19,136 (grade)
+   * - `release 2.1`_
+     - qte_trial_135, qte_top_135, qte_trial, qte_top, qte_top_eco
+     - ``make signoff`` from a clean checkout of 4efcd2d on the current
+       build machine (stopped first at af5ffd7, whose lock check failed before
+       the new limits were copied); every recorded figure and layout sum
+       as before
+     - +0.690, +0.182 (grade)
+     - 0
+     - +0.067, +0.078 (grade)
+     - 0
+     - 0
+     - 193,098 and 372,739 (grade)
+     - 11,411 and 19,136 (grade)
+   * - `release 2.1`_
+     - qte_top_135_eco
+     - the metal-only ECO, ``make signoff-2.1`` in the same checkout and
+       build after a fast-forward to 269c299, whole sign-off with
+       ``--record``, then the release bars
+     - +0.182
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 372,739
+     - 19,136
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -322,13 +347,15 @@ runs' size check and the reference build record.
 .. _ECO trials: 2026-12-21-eco.rst
 .. _release 1.1: 2026-12-22-release-1.1.rst
 .. _release 2.0: 2026-12-22-release-2.0.rst
+.. _release 2.1: 2026-12-22-release-2.1.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
 .. _project checks: 2026-12-21-checks.rst
 
-Layout pictures and short excerpts of the sign-off reports of release 2.0's
-run are in ``2026-12-22-release-2.0/``, those of release 1.1's run in
+Layout pictures and short excerpts of the sign-off reports of release 2.1's
+run are in ``2026-12-22-release-2.1/``, those of release 2.0's
+run in ``2026-12-22-release-2.0/``, those of release 1.1's run in
 ``2026-12-22-release-1.1/``, those of release 1.0's run in
 ``2026-12-21-release/``, and those of the earlier sign-off in
 ``2026-12-21-layout/`` and ``2026-12-21-signoff/``.

@@ -33,6 +33,25 @@ qte_top_135,setup_slack_ns,0.182498
 qte_top_135,synth_cells,14113
 qte_top_135,timed_endpoints,17365
 qte_top_135,wire_length_um,1.77099e+06
+qte_top_135_eco,bench_bounds_checked,91464
+qte_top_135_eco,bench_choices_checked,240
+qte_top_135_eco,bench_cycles_per_mb,192
+qte_top_135_eco,bench_latency_cycles,224
+qte_top_135_eco,bench_misaddressed_windows,0
+qte_top_135_eco,cell_area_um2,372739
+qte_top_135_eco,core_area_um2,5.60971e+06
+qte_top_135_eco,die_area_um2,5.69125e+06
+qte_top_135_eco,die_aspect,1.59964
+qte_top_135_eco,excepted_endpoints,1973
+qte_top_135_eco,exceptions,9
+qte_top_135_eco,hold_slack_ns,0.077843
+qte_top_135_eco,max_delays_ns,57.407
+qte_top_135_eco,period_ns,7.407
+qte_top_135_eco,power_mw,105.452
+qte_top_135_eco,setup_slack_ns,0.182403
+qte_top_135_eco,synth_cells,14086
+qte_top_135_eco,timed_endpoints,17365
+qte_top_135_eco,wire_length_um,1.77314e+06
 qte_top_eco,bench_bounds_checked,91464
 qte_top_eco,bench_choices_checked,240
 qte_top_eco,bench_cycles_per_mb,192
