@@ -150,8 +150,10 @@ the routed netlist against release 2.0's RTL in the eleven runs that offer
 no allocation for channel 12 to 15, four-state simulation, scan shift
 through all 25 chains with release 2.0's chain lengths, flat timing at the
 slow and fast corners in both modes, the stricter antenna check, pins and
-outline against release 2.0's hand-off, and the hand-off timing check. Its
-stage table is below.
+outline against release 2.0's hand-off, and the hand-off timing check.
+All 18 stages passed in 4,235 s (``stages-269c299.txt``, verdict lines in
+``checks.txt``). Flat timing of the top with release 2.0's partitions gave
++0.183 ns of setup and +0.032 ns of hold in ``func``, as for release 2.0.
 
 Sign-off's mutant draw over the patched top caught 29 of 30 and 18 of 20,
 with the grade's survivors 2, 94 and 101 and no new one. They stand in
