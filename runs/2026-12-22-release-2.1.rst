@@ -25,7 +25,14 @@ signoff``, on the same build. The whole run of the ECO's top with
 
     SIGNOFF PASS qte_top_135_eco: 31 passed; not applicable: rebuilt, faults, record
 
-Then ``make eco-135-release THREADS=8`` ran the release bars (below).
+Then ``make eco-135-release THREADS=8`` ran the release bars on the same
+build, compared with the rows just recorded::
+
+    SIGNOFF PASS qte_top_135_eco: 32 passed; not applicable: rebuilt, faults
+
+As in release 2.0's release runs, its DRC left out the kit's extra rules,
+which sign-off does in a release run of over 10,000 cells (the whole run
+ran them), and no density was checked (``qte_top_135_eco.release.txt``).
 ``make signoff`` from a clean checkout of 269c299 in one go, with all six
 configurations, was not run: it takes about 4.6 hours on this machine.
 
@@ -156,8 +163,8 @@ All 18 stages passed in 4,235 s (``stages-269c299.txt``, verdict lines in
 +0.183 ns of setup and +0.032 ns of hold in ``func``, as for release 2.0.
 
 Sign-off's mutant draw over the patched top caught 29 of 30 and 18 of 20,
-with the grade's survivors 2, 94 and 101 and no new one. They stand in
-``tb/pending``.
+with the grade's survivors 2, 94 and 101 and no new one, in the whole run
+and with the release bars alike. They stand in ``tb/pending``.
 
 What was not checked or failed
 ------------------------------
