@@ -17,8 +17,12 @@ every one of its 37 stages passing::
 
 Their rows of ``runs/signoff.csv`` came out unchanged, and the DEF and GDS
 of all five routed layouts equal the sums in release 2.0's record. The
-commits from 4efcd2d to 269c299 add release 2.1 and change nothing that
-those stages read. We then fast-forwarded the same checkout to 269c299 and
+commits from 4efcd2d to 269c299 add release 2.1's files, include them from
+the Makefile and append its stages. No input of the earlier stages'
+content digests changed, and in the development build ``make
+grade-layout`` rebuilt nothing after these edits; ``make -n`` gave the
+same commands for ``signoff-2.0`` and fifteen other targets of releases
+1.0 to 2.0, though not for every earlier stage. We then fast-forwarded the same checkout to 269c299 and
 ran ``make signoff-2.1 THREADS=8``, release 2.1's stages of ``make
 signoff``, on the same build. The whole run of the ECO's top with
 ``--record`` gave::
