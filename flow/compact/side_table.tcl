@@ -1,0 +1,7 @@
+# Placeable area and density of each side of a top, from DATABASE
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] sides.tcl]
+
+read_db $::env(DATABASE)
+side_report "side [file tail [file dirname $::env(DATABASE)]]/[file tail $::env(DATABASE)]"
