@@ -482,3 +482,85 @@ of release 2.2's record (``runs/2026-12-23-release-2.2.rst``).
        assigns.
      - The breakdown tables; ``make power-units-selftest``, which must
        fail on a netlist with a cell that reaches no register.
+
+Review of the compact derivative
+--------------------------------
+
+The plan's section Compact derivative of the 135 MHz part was reviewed
+before release 3.0 was built, against the requirements, the floorplan,
+release 2.2's record, its layout settings and the partition's abstract,
+looking for faults at the limits of the new outline and in normal
+operation. Five faults were found and the plan was corrected for each. The
+runs named are those of release 3.0's record
+(``runs/2026-12-23-release-3.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The first slot, 2,900 x 1,800 um, is 1.611:1, and the requirements
+       fix a 1.6:1 rectangle. A floorplan that keeps 1.6:1 at 2,900 um
+       wide is 1,812.5 um high, 12.5 um over the slot.
+     - high
+     - The slot is 2,880 x 1,800 um, a die of 2,880.00 x 1,799.28 um on
+       the row grid (1.6006:1). The specification's limits bound the
+       width, the height and the aspect.
+     - Sign-off's goals on ``die_width_um``, ``die_height_um`` and
+       ``die_aspect`` in the whole run of ``qte_top_compact``; the slot
+       and grid targets of ``make check-compact-layout``.
+   * - CR-2
+     - An average density over the strips hides the sides. The east side
+       shrunk in release 2.2's proportions sits at about 59% of its
+       sites against about 40% before, the band under the SRAMs falls to
+       about 10 rows, and moving east cells into the north strip remakes
+       release 2.2's worst path.
+     - high
+     - Each side is sized from its own cells, hold repair and spares at
+       the placer's density: an east strip of 200.16 um, a west strip of
+       122.88 um, a band of 18 rows, channels of 5 rows and a south
+       margin without rows. Moving a unit away from its side is ruled
+       out as a fix.
+     - The record's table of each side's sites and density at placement
+       and routed (``make compact-sides``).
+   * - CR-3
+     - The partition's abstract blocks every layer that it uses over its
+       whole outline, TopMetal1 included, so no top net crosses the
+       column, and the lower partitions' nets pass the upper ones in an
+       east strip with about a quarter fewer vertical tracks.
+     - high
+     - The demand across each cut line is taken from release 2.2's
+       global route and set against the tracks of the new widths before
+       the widths are fixed, and the floorplan is judged at global route
+       with the congestion map.
+     - The plan's table of demand and capacity per cut line and the
+       record's, with the compact top's own demand (``make
+       check-compact-cuts``); global route overflow of every trial
+       before any detailed route.
+   * - CR-4
+     - Release 2.2's 1,051 hold buffers came mostly from repair before
+       routing at 0.15 ns of margin, kept because routed repair could not
+       fit buffers between the decap cells of the crowded east strip, and
+       from the faster data edges of the 0.5 ns slew limit. A denser east
+       side leaves routed repair even fewer sites.
+     - medium
+     - Hold repair is estimated at placement with the compact's own
+       margin, slew limit and skew target and counted in the east side's
+       area, decap follows the charge switched in a cycle, and the tree
+       is balanced to 0.25 ns.
+     - The record's hold buffers and area at placement, after the tree
+       and routed beside releases 2.1 and 2.2, its skew figure, and hold
+       slack at the fast corner, flat and per level.
+   * - CR-5
+     - Channels of 20 um are 5.29 rows, which puts the upper partitions
+       off the row grid and their Metal3 pins 0.10 to 0.36 um off the
+       top's tracks.
+     - medium
+     - Channels are whole rows, 18.9 um (5 rows).
+     - The channel, grid and pin targets of ``make check-compact-layout``;
+       sign-off's DRC and LVS.

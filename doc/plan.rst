@@ -1536,3 +1536,214 @@ thousands of mutant sites, so the expected new survivors were well under
 one. One appeared: the partition compare of ``bc_cfg_valid``, stuck at 1,
 now rewrites an unchanged entry in the other partitions (the verification
 notes, section Release 2.2).
+
+Compact derivative of the 135 MHz part
+--------------------------------------
+
+Release 3.0 puts release 2.2 into the new chip's slot of at most 2,880 x
+1,800 um, 8.9% less area than release 2.2's 3,017.28 x 1,886.22 um. It keeps
+release 2.2's function, speed and power bound, reuses release 2.2's
+hardened partition as built and lays out only the top again. The level is
+``qte_top_compact`` (module ``qte_top``), built in ``build/compact`` by
+``flow/release_3.0.mk`` from release 2.2's synthesized top and release
+2.2's partition views in ``build/lp``. Release 2.2 stays in production for
+the current card, and release 3.0 is not a drop-in for its slot.
+
+Outline
+~~~~~~~
+
+On the site and row grid the slot gives a die of 2,880.00 x 1,799.28 um,
+476 rows of 3.78 um with the 7.56 um core margins, at 1.6006:1. The four
+partitions take 4 x 378 um of height and the three channels 3 x 18.9 um
+(five rows each, so the upper partitions stay on the row grid and their
+Metal3 pins on the top's tracks). The south margin is 15.12 um and has no
+rows, since only the scan, clock and reset pins use it. That leaves a north
+strip of 215.46 um, and below the 118.78 um SRAMs and their 15 um halo a
+band of 18 rows above the column. Across, the partition's 2,556.96 um leave
+323.04 um for the two strips with their margins: 122.88 um on the west and
+200.16 um on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Holds
+     - Release 2.2
+     - Release 3.0
+   * - East strip
+     - rate controller, complexity, east queue, output, link
+     - 260.16 um
+     - 200.16 um
+   * - West strip
+     - input, configuration, weighting, intra DC, broadcast banks
+     - 200.16 um
+     - 122.88 um
+   * - North band under the SRAMs
+     - logic between the SRAM pins and the column
+     - 19 rows
+     - 18 rows
+   * - Channels
+     - wires only
+     - 37.8 um (10 rows)
+     - 18.9 um (5 rows)
+   * - South margin
+     - scan, clock and reset pins, no rows
+     - 41.58 um, 13 rows
+     - 15.12 um, no rows
+
+Each side was sized from its own cells first. At release 2.2's placement
+the west strip held 117,700 um2 of cells, the east strip 97,700 um2 and the
+north strip 131,700 um2, and the tree, repair and hold buffers added about
+a tenth by the routed layout. In the compact outline the west strip has
+161,900 um2 of sites and the east strip 283,100 um2, so at the placer's
+density of 0.65 both take their cells with room for the hold estimate
+below, and the north strip takes what the placer moves there.
+
+Routing across the cut lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract blocks every layer that it uses over its whole
+outline, TopMetal1 included, so every top net runs in the strips, the
+channels, the north strip and the south margin. We took the demand across
+each cut line from release 2.2's global route (``make check-compact-cuts``,
+``checks/cut_lines.py`` on the guides of release 2.2's routed top) and set
+it against the tracks that the compact widths give. A crossing is one
+guide that runs across the line on a layer of the line's crossing
+direction. Usable tracks are the layers' tracks (0.48 um on Metal2 and
+Metal4, 0.42 um on Metal3 and Metal5, 2.28 um on TopMetal1) less the share
+that global routing keeps back and the TopMetal1 straps. A horizontal line
+through the middle of each partition cuts the strips beside it, and
+vertical lines through the middle of the column cut the channels and the
+south margin, and 400 um west of the column's east edge the band under
+the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut line
+     - Demand in release 2.2
+     - Usable tracks, release 2.2
+     - Usable tracks, release 3.0
+     - Demand over usable, release 3.0
+   * - East strip beside ``u_trial0``
+     - 121
+     - 1,050
+     - 808
+     - 15%
+   * - East strip beside ``u_trial1``
+     - 231
+     - 1,050
+     - 808
+     - 29%
+   * - East strip beside ``u_trial2``
+     - 379
+     - 1,050
+     - 808
+     - 47%
+   * - East strip beside ``u_trial3``
+     - 291
+     - 1,050
+     - 808
+     - 36%
+   * - West strip beside ``u_trial0``
+     - 323
+     - 808
+     - 496
+     - 65%
+   * - West strip beside ``u_trial1``
+     - 193
+     - 808
+     - 496
+     - 39%
+   * - West strip beside ``u_trial2``
+     - 235
+     - 808
+     - 496
+     - 47%
+   * - West strip beside ``u_trial3``
+     - 180
+     - 808
+     - 496
+     - 36%
+   * - Each channel
+     - 0 to 1
+     - 166
+     - 83
+     - 1%
+   * - South margin
+     - 2
+     - 183
+     - 67
+     - 3%
+   * - North band under the SRAMs
+     - 274
+     - 409
+     - 393
+     - 70%
+   * - North strip, whole height, mid-column
+     - 270
+     - 966
+     - 949
+     - 28%
+
+No line exceeds its tracks at the compact widths, and the band under the
+SRAMs is the tightest, so it keeps its 18 rows. The west strip beside
+``u_trial0`` carries the broadcast and intra DC nets at 65%, which is why
+the west strip cannot shrink below about 120 um. The record gives the
+same lines from the compact top's own global route.
+
+The east configuration queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst path of releases 2.0 to 2.2 (+0.766 ns in release 2.2) ran
+from the queue's read pointer through its entry select, which the placer
+had put in the middle of the north strip between the configuration decoder
+in the west and the rate controller in the east, back to the rate
+controller's SRAM data registers, about 1.2 mm of wire each way. In the
+compact top the queue's entries, pointers and clock gates, and three levels
+of logic behind the entries (the entry select), stand in a fence in the
+east strip beside the rate controller (``flow/compact/fence.tcl``), so only
+the decoder's registered write crosses the die. The placer keeps other
+cells out of a fence, so the fence is 110 um wide and leaves a corridor of
+75 um on its west side for the strip's other cells and wires. A fence the
+width of the strip made the wires of every cell below it cross it and
+overflowed global routing there.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 2.2 took 1,051 hold buffers at the top, 739 of them before routing
+at 0.15 ns of margin, and routed repair could not find sites between the
+decap cells of its crowded east strip (the design review, finding CR-4).
+The compact top repairs to 0.1 ns of margin as release 2.1 did, keeps the
+0.5 ns slew limit of release 2.2, and aims its tree at 0.25 ns of skew
+across the gated branches. Routing and the gates add about 0.1 ns to the
+spread that the tree builder sees, so its bound is 0.08 ns.
+
+The repair is estimated at placement on a copy of the placed top
+(``flow/compact/hold_estimate.tcl``). The clocks are ideal there, with the
+SRAM clock pins the advance ahead of the registers, and two figures bound
+the estimate: repair at the margin alone, and repair with the whole skew
+target added to every register pair. The second is far above what a tree
+needs, since neighbouring registers share their branches, and it is the
+figure that the east side's area is checked against: the east strip stays
+below 50% of its sites even then.
+
+Decap follows the charge that the top switches in a cycle. The top's own
+registers, clock and logic draw 15.5 mW in release 2.2, a switched
+capacitance of 15.5 mW / (1.2 V)^2 / 135 MHz, about 80 pF a cycle. The
+layout keeps one decap of every four that the free rows take, as in
+earlier releases, which in the compact top gives about 6,700 cells and
+215 pF, 2.7 times the switched capacitance, against 13,400 cells and
+440 pF in release 2.2. Three quarters of the free sites stay open for the
+routed repair.
+
+Pins
+~~~~
+
+Every pin keeps release 2.2's edge, layer, shape and order along its edge
+(``flow/compact/floorplan.tcl``). West and east pins are moved with the
+die's height and south pins with its width, each onto the nearest track
+of its layer and at least its edge's old spacing from the one before. North
+pins keep their distance from the complexity SRAM, so that they stay in the
+gap between the SRAMs. The integration notes list the positions.
