@@ -57,6 +57,13 @@ step signoff-trial-lp-function signoff run signoff/qte_trial_lp.toml -j 8 \
     --only "${CI_FUNCTION_CHECKS_TRIAL_LP:-lock,design,bench}" --out "$build/signoff/ci_qte_trial_lp"
 step power-units-selftest make power-units-selftest
 
+# Release 3.0 reuses release 2.2's RTL, bench and partition, so its step
+# takes the lock and the design alone, with the self-tests of its own
+# floorplan checks.
+step signoff-top-compact-function signoff run signoff/qte_top_compact.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS_COMPACT:-lock,design}" --out "$build/signoff/ci_qte_top_compact"
+step compact-selftests sh -c "python3 checks/cut_lines.py --selftest && python3 checks/pin_order.py --selftest"
+
 # The partition through global placement, then its placed netlist
 step synth make synth
 step place-trial make place-trial
