@@ -6,8 +6,9 @@ usage: pin_order.py FIRST_DIR SECOND_DIR LEVEL
 
 Reads the four pin order files of LEVEL in both folders and LEVEL.lef in
 both. Every edge must list the same pins on the same layer in the same
-order, and every pin must keep its shape. Positions may differ; the largest
-move along each edge is printed. Prints PINS PASS or PINS FAIL.
+order, and every signal pin must keep its shape. Positions may differ; the
+largest move along each edge is printed. The supply pins follow the chip
+grid's straps over the new outline and are not compared. Prints PINS PASS or PINS FAIL.
 """
 
 import pathlib
@@ -34,6 +35,8 @@ def shapes(path):
     text = path.read_text()
     found = {}
     for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", match.group(2)):
+            continue
         rects = re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", match.group(2))
         found[match.group(1)] = sorted(
             (layer, round(float(x1) - float(x0), 3), round(float(y1) - float(y0), 3))

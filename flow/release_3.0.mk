@@ -258,18 +258,18 @@ compact-power-units:
 	$(call lp_units,qte_top_compact,$(COMPACT_TOP),qte_top_compact, \
 		PARTITION_REPORTS=qte_trial=$(BUILD)/signoff/qte_trial_lp/report.json)
 
-# Clock tree of the compact top beside release 2.2's: cells, capacitance,
-# insertion delay at each corner, the SRAM clock advance and the hold cells
+# Clock tree of the compact top: cells, capacitance, the registers'
+# arrivals, the SRAM clock advance per SRAM and the hold cells (release
+# 2.2's figures are in its record)
 compact-clock-report:
-	@mkdir -p $(LP_CHECK_DIR)/clock
-	$(compact_env) LEVEL=qte_top_compact BLOCK_DIR=$(LP_DIR) DATABASE=$(COMPACT_TOP)/final.odb SPEF=final \
-		OUT_DIR=$(COMPACT_TOP) ACTIVITY=$(BUILD)/signoff/qte_top_compact/activity/activity.tcl \
+	@mkdir -p $(COMPACT_CHECK_DIR)/clock
+	$(compact_env) DATABASE=$(COMPACT_TOP)/final.odb SPEF=final \
+		ACTIVITY=$(BUILD)/signoff/qte_top_compact/activity/activity.tcl \
 		CORNERS='slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C' \
-		$(layout_run) flow/lp/clock_report.tcl > $(LP_CHECK_DIR)/clock/qte_top_compact.log 2>&1 \
-		|| { tail -n 5 $(LP_CHECK_DIR)/clock/qte_top_compact.log; exit 1; }
-	@for name in qte_top_lp qte_top_compact; do echo "$$name:"; \
-		grep -h -E '^(clock cells|clock capacitance|register clock|SRAM clock|partition clock|power|slack|hold cells)' \
-			$(LP_CHECK_DIR)/clock/$$name.log | sed 's/^/  /'; done
+		$(layout_run) flow/lp/clock_report.tcl > $(COMPACT_CHECK_DIR)/clock/qte_top_compact.log 2>&1 \
+		|| { tail -n 5 $(COMPACT_CHECK_DIR)/clock/qte_top_compact.log; exit 1; }
+	@grep -h -E '^(clock cells|clock capacitance|register clock|SRAM clock|partition clock|power|slack|hold cells)' \
+		$(COMPACT_CHECK_DIR)/clock/qte_top_compact.log
 
 # Release 3.0's stages of make signoff, after release 2.2's, whose layout,
 # partition sign-off and hand-off they read. make signoff-3.0 runs them
