@@ -39,7 +39,7 @@ $(eval $(call compact_stage,final,$(COMPACT_TOP)/route.odb $(LP_DIR)/qte_trial/f
 
 # Hold repair at placement, estimated on a copy with the compact's margin,
 # slew limit and skew target; the placed database is left as it is.
-$(COMPACT_TOP)/hold_estimate.txt: $(COMPACT_TOP)/place.odb flow/compact/hold_estimate.tcl
+$(COMPACT_TOP)/hold_estimate.txt: $(COMPACT_TOP)/place.odb flow/compact/hold_estimate.tcl flow/compact/sides.tcl
 	$(compact_env) $(layout_run) flow/compact/hold_estimate.tcl > $(COMPACT_TOP)/hold_estimate.log 2>&1 \
 		|| { tail -n 20 $(COMPACT_TOP)/hold_estimate.log; exit 1; }
 	grep -h '^hold estimate' $(COMPACT_TOP)/hold_estimate.log > $@
@@ -226,7 +226,7 @@ check-compact-cuts: $(COMPACT_DIR)/guides_2.2.txt $(COMPACT_DIR)/guides_3.0.txt
 
 # Placeable area and density of each side, placed and routed, beside
 # release 2.2's
-compact-sides: $(COMPACT_TOP)/place.odb $(COMPACT_TOP)/final.odb
+compact-sides: $(COMPACT_TOP)/place.odb $(COMPACT_TOP)/final.odb flow/compact/sides.tcl
 	@for database in $(LP_DIR)/qte_top/place.odb $(LP_DIR)/qte_top/final.odb \
 			$(COMPACT_TOP)/place.odb $(COMPACT_TOP)/final.odb; do \
 		$(compact_env) DATABASE=$$database $(layout_run) flow/compact/side_table.tcl \

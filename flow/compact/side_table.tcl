@@ -4,4 +4,4 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] s
 source [file join [file dirname [file normalize [info script]]] sides.tcl]
 
 read_db $::env(DATABASE)
-side_report "side [file tail [file dirname $::env(DATABASE)]]/[file tail $::env(DATABASE)]"
+side_report "side $::env(DATABASE)"

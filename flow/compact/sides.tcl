@@ -12,7 +12,7 @@ proc side_of {x y} {
     if {$x >= $east_edge} {
         return east
     }
-    return column
+    return south
 }
 
 proc side_report {tag {only {}}} {
@@ -96,7 +96,7 @@ proc side_report {tag {only {}}} {
         }
         dict set cell_area $side [expr {[dict get $cell_area $side] + [micron [$master getWidth]] * [micron [$master getHeight]]}]
     }
-    foreach side {west east north_west north_east column} {
+    foreach side {west east north_west north_east south} {
         set sites [expr {[dict exists $site_area $side] ? [dict get $site_area $side] : 0.0}]
         set area [expr {[dict exists $cell_area $side] ? [dict get $cell_area $side] : 0.0}]
         set count [expr {[dict exists $cell_count $side] ? [dict get $cell_count $side] : 0}]
