@@ -19,7 +19,7 @@ set south_margin 15.12
 # registered write from the configuration decoder crosses the die. The
 # placer keeps other cells out of a fence, so it leaves a corridor of
 # 75 um on its west side for the east strip's cells and through wires.
-set queue_fence {2760.0 900.0 2870.4 1500.0}
+set queue_fence {2760.0 1050.0 2870.4 1650.0}
 set queue_cells {u_east_config.*}
 set queue_select_depth 3
 
@@ -33,6 +33,13 @@ set hold_margin 0.1
 # and the gated branches add to the spread of the registers' arrivals.
 set skew_limit 0.08
 set skew_target 0.25
+# Routing takes 0.12 to 0.18 ns off the SRAM clock advance that the tree
+# stage sees here, against about 0.11 in release 2.2, because the
+# registers' deeper tree gains more from its routed wires than the SRAMs'
+# chains do. The tree therefore aims at 1.02 to 1.09 ns, to land within
+# 0.82 to 0.97 ns once routed.
+set clock_advance 1.02
+set clock_advance_limit 1.09
 
 # Development trials
 # A trial run in a build folder of its own may set COMPACT_TRIAL to a file
