@@ -124,7 +124,7 @@ $(COMPACT_HANDOFF_DIR)/qte_trial_spare_cells.txt: $(LP_DIR)/qte_trial/spare_cell
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: compact-handoff check-compact-handoff-timing check-compact-pins check-compact-partition \
+.PHONY: compact-congestion compact-handoff check-compact-handoff-timing check-compact-pins check-compact-partition \
 	check-compact-ports check-compact-own check-compact-layout check-compact-paths check-compact-cuts \
 	compact-sides signoff-qte_top_compact compact-release compact-power compact-power-units \
 	compact-clock-report signoff-3.0
@@ -277,7 +277,24 @@ compact-clock-report:
 RELEASE_30_STAGES := compact-layout compact-handoff check-compact-handoff-timing signoff-qte_top_compact \
 	compact-power compact-power-units compact-clock-report check-compact-partition check-compact-ports \
 	check-compact-pins check-compact-own check-compact-layout check-compact-paths check-compact-cuts \
-	compact-sides lp-bench
+	compact-sides compact-congestion lp-bench
 
 signoff-3.0:
 	$(call run_stages,lp-layout lp-handoff signoff-qte_trial_lp $(RELEASE_30_STAGES),$(BUILD)/signoff_stages_3.0.txt)
+
+# Routing congestion at global route of release 2.2's top and the compact
+# top, as pictures for the record
+$(COMPACT_DIR)/congestion_2.2.csv: $(LP_DIR)/qte_top/groute.odb flow/compact/congestion_map.tcl
+	@mkdir -p $(@D)
+	$(call lp_env,qte_top) HEATMAP_FILE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -exit \
+		flow/compact/congestion_map.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+
+$(COMPACT_DIR)/congestion_3.0.csv: $(COMPACT_TOP)/groute.odb flow/compact/congestion_map.tcl
+	@mkdir -p $(@D)
+	$(compact_env) HEATMAP_FILE=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -gui -exit \
+		flow/compact/congestion_map.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+
+$(COMPACT_DIR)/congestion_%.png: $(COMPACT_DIR)/congestion_%.csv $(COMPACT_DIR)/guides_%.txt checks/congestion_picture.py
+	$(PYTHON) checks/congestion_picture.py $< $(COMPACT_DIR)/guides_$*.txt $@
+
+compact-congestion: $(COMPACT_DIR)/congestion_2.2.png $(COMPACT_DIR)/congestion_3.0.png

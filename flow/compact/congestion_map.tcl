@@ -1,5 +1,9 @@
-# Routing congestion of the top at global route, drawn as the viewer's heat
-# map over the placed cells, from the groute stage's DEF
+# Routing congestion of a top at global route, as the viewer's heat map of
+# each routing cell's usage, from the groute stage's DEF
+# The router's database cannot be read here, so OpenROAD routes the DEF
+# again with the same layers and adjustments. The heat map is filled only
+# in a session with the viewer, and is written as a CSV for
+# checks/congestion_picture.py.
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(LEVEL)
@@ -21,15 +25,4 @@ foreach {layers share} $layer_adjustments {
 global_route -allow_congestion -verbose
 
 gui::set_heatmap Routing rebuild
-if {[info exists ::env(HEATMAP_FILE)]} {
-    gui::dump_heatmap Routing $::env(HEATMAP_FILE)
-}
-
-set die [[ord::get_db_block] getDieArea]
-set width [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1000.0}] \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-    -display_option {{Instances/Physical/Fill cell} false} \
-    -display_option {{Heat Maps/Routing Congestion} true} \
-    $::env(PICTURE_FILE)
+gui::dump_heatmap Routing $::env(HEATMAP_FILE)
