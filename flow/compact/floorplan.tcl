@@ -210,6 +210,16 @@ set_layers
 # Scan flops
 source [file join $flow_dir scan_swap.tcl]
 
+# Tie cells
+# Synthesis ties every flop without a reset to one tie cell, 3,001 reset
+# pins at this level, and repair then buffers that constant across the die.
+# Sign-off times the slew on such a tree, and a routed branch of it broke
+# the limit, so each tied pin gets a tie cell of its own, which the placer
+# puts beside it.
+foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    repair_tie_fanout $master/$pin
+}
+
 # East configuration queue
 # Its registers and clock gates, and the cells of the entry select behind
 # them up to queue_select_depth levels of logic, join one group in a

@@ -33,13 +33,13 @@ set hold_margin 0.1
 # and the gated branches add to the spread of the registers' arrivals.
 set skew_limit 0.08
 set skew_target 0.25
-# Routing takes 0.12 to 0.18 ns off the SRAM clock advance that the tree
+# Routing takes 0.07 to 0.18 ns off the SRAM clock advance that the tree
 # stage sees here, against about 0.11 in release 2.2, because the
 # registers' deeper tree gains more from its routed wires than the SRAMs'
-# chains do. The tree therefore aims at 1.02 to 1.09 ns, to land within
+# chains do. The tree therefore aims at 1.02 to 1.06 ns, to land within
 # 0.82 to 0.97 ns once routed.
 set clock_advance 1.02
-set clock_advance_limit 1.09
+set clock_advance_limit 1.06
 
 # Development trials
 # A trial run in a build folder of its own may set COMPACT_TRIAL to a file
