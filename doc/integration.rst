@@ -842,3 +842,98 @@ lp-handoff`` into ``build/handoff-2.2``, with the same files as release
 2.2's clean run (runs/2026-12-23-release-2.2.rst). Counted with each
 partition at its own instance's activity rather than four times
 ``u_trial0``'s, the block draws 90.50 mW at the typical corner.
+
+Release 3.0: the 135 MHz low-power part in the new chip's slot
+---------------------------------------------------------------
+
+Release 3.0 is release 2.2 laid out again for the new headend card's chip,
+whose floorplan gives the block a slot of at most 2,880 x 1,800 um. Its
+function at the pins is release 2.2's, cycle for cycle, and so are its
+clocks, resets, modes, port budgets and power pins. The partition inside is
+release 2.2's as built (the plan, section Compact derivative of the 135 MHz
+part). Release 2.2 stays in production for the current card.
+
+It is not a drop-in for release 2.2's slot. The outline is new, 2,880.00 x
+1,799.28 um (1.6006:1) against 3,017.28 x 1,886.22 um, and every pin moves.
+Each pin keeps its edge, its layer, its shape and its place in the order
+along its edge, so the neighbours' buses keep their order and only the
+channel routing to the block changes. ``make check-compact-pins`` holds
+edges, layers, order and shapes to release 2.2's hand-off. The positions
+of every pin are in the hand-off's four pin order files
+(``qte_top_pins_west.txt`` and so on, the centre of each pin in um from the
+south-west corner of the die).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Release 2.2, from to
+     - Release 3.0, from to
+   * - West (``in_*``)
+     - 36
+     - Metal3
+     - 1,074.36 to 1,585.92 um
+     - 1,024.80 to 1,513.68 um
+   * - East (``out_*``)
+     - 71
+     - Metal3
+     - 624.12 to 1,585.92 um
+     - 595.56 to 1,513.68 um
+   * - North (``mux_*``, ``clk_mux``, ``rst_mux_n``)
+     - 109
+     - Metal2
+     - 948.48 to 1,408.32 um
+     - 811.20 to 1,271.04 um
+   * - South (``scan_*``, ``clk_core``, ``rst_core_n``)
+     - 46
+     - Metal2
+     - 100.80 to 2,915.52 um
+     - 96.00 to 2,783.04 um
+
+The west and east pins moved with the die's height, the south pins with its
+width, and the north pins keep their distance from the complexity SRAM, so
+they stay in the gap between the SRAMs. The chip grid's TopMetal2 straps
+cross the block as before, and the block's own signals stay at or below
+TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, block
+     - Release 2.2
+     - Release 3.0
+   * - Outline
+     - 3,017.28 x 1,886.22 um
+     - 2,880.00 x 1,799.28 um
+   * - Power, typical corner, sustained workload
+     - 89.87 mW
+     - 90.42 mW
+   * - Power, slow corner, same workload (project's script)
+     - 73.76 mW
+     - 74.21 mW
+   * - Static IR drop at the top, typical corner
+     - 0.059%
+     - 0.136%
+   * - Clock insertion delay at the top's registers, slow corner
+     - 2.909 ns
+     - 3.067 ns
+   * - Same, typical corner
+     - 1.822 ns
+     - 1.913 ns
+   * - Same, fast corner
+     - 1.213 ns
+     - 1.270 ns
+
+The insertion delay is up to 0.16 ns longer, because the top's tree is
+balanced more tightly across its gated branches, and the chip's tree must
+allow for it. The port budgets are unchanged and met with it. The figures
+are those of release 3.0's clean run (runs/2026-12-23-release-3.0.rst).
+
+The hand-off views of release 3.0 are built by ``make compact-handoff``
+into ``build/handoff-3.0``: the GDS, the abstract, timing views at the
+three corners, the netlist, the pin order files, the self-contained
+constraints and both levels' spare cell lists, with release 2.2's partition
+views beside them. The spare cells are laid out as in release 2.0, 13
+groups at the top.

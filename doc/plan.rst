@@ -1703,11 +1703,13 @@ controller's SRAM data registers, about 1.2 mm of wire each way. In the
 compact top the queue's entries, pointers and clock gates, and three levels
 of logic behind the entries (the entry select), stand in a fence in the
 east strip beside the rate controller (``flow/compact/fence.tcl``), so only
-the decoder's registered write crosses the die. The placer keeps other
-cells out of a fence, so the fence is 110 um wide and leaves a corridor of
-75 um on its west side for the strip's other cells and wires. A fence the
-width of the strip made the wires of every cell below it cross it and
-overflowed global routing there.
+the decoder's registered write crosses the die. The fence is 110 um wide
+and runs from 1,050 um up to the band under the SRAMs, beside the rate
+controller's SRAM data registers, so the write comes down the strip only
+a short way. The placer keeps other cells out of a fence, so it leaves a
+corridor of 75 um on its west side for the strip's other cells and wires.
+A fence the width of the strip made the wires of every cell below it cross
+it and overflowed global routing there.
 
 Hold repair
 ~~~~~~~~~~~
@@ -1718,7 +1720,11 @@ decap cells of its crowded east strip (the design review, finding CR-4).
 The compact top repairs to 0.1 ns of margin as release 2.1 did, keeps the
 0.5 ns slew limit of release 2.2, and aims its tree at 0.25 ns of skew
 across the gated branches. Routing and the gates add about 0.1 ns to the
-spread that the tree builder sees, so its bound is 0.08 ns.
+spread that the tree builder sees, so its bound is 0.08 ns. The deeper
+register tree gains more from its routed wires than the SRAMs' chains do,
+so routing takes 0.07 to 0.18 ns off the SRAM clock advance here, against
+about 0.11 ns in release 2.2, and the tree aims the advance at 1.02 to
+1.06 ns to land within 0.82 to 0.97 ns.
 
 The repair is estimated at placement on a copy of the placed top
 (``flow/compact/hold_estimate.tcl``). The clocks are ideal there, with the
@@ -1726,8 +1732,8 @@ SRAM clock pins the advance ahead of the registers, and two figures bound
 the estimate: repair at the margin alone, and repair with the whole skew
 target added to every register pair. The second is far above what a tree
 needs, since neighbouring registers share their branches, and it is the
-figure that the east side's area is checked against: the east strip stays
-below 50% of its sites even then.
+figure that the east side's area is checked against: the east strip
+stays at about 52% of its sites even then.
 
 Decap follows the charge that the top switches in a cycle. The top's own
 registers, clock and logic draw 15.5 mW in release 2.2, a switched
@@ -1737,6 +1743,20 @@ earlier releases, which in the compact top gives about 6,700 cells and
 215 pF, 2.7 times the switched capacitance, against 13,400 cells and
 440 pF in release 2.2. Three quarters of the free sites stay open for the
 routed repair.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis ties the reset pin of every flop without a reset, 3,001 of them
+at the top, to one tie cell, and repair then buffers that constant across
+the die. In the compact top one routed branch of it reached 3.01 ns of slew
+at the slow corner, over the library's 2.507 ns, which sign-off's electrical
+check failed while the flow's timer, which takes the net as a constant,
+saw none. The floorplan now gives each tied pin a tie cell of its own
+(``repair_tie_fanout``, about 3,500 cells), which the placer puts beside
+the pin. Later repair shares them among neighbouring pins again, and the
+routed top has 873 tie cells (6,336 um2) of at most eight pins each, and
+no buffer or inverter takes a constant but the spare cells' tied inputs.
 
 Pins
 ~~~~

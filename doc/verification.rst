@@ -914,3 +914,53 @@ clock arcs with nothing behind them, so the timer drops the annotated
 activity on those nets and on the top's registers that they feed. The
 script fails when more than 5% of the pins have no activity, when a file
 is missing, and when a report line cannot be read.
+
+Release 3.0
+-----------
+
+Release 3.0 has no RTL change: its top is release 2.2's synthesized
+netlist laid out again in the new outline, on release 2.2's partition. The
+checks therefore show that the new layout keeps release 2.2's function and
+that the partition is the one that release 2.2 built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``make lp-bench``
+     - The twelve runs of the design file pass on release 2.2's patched
+       RTL, release 2.1's bench with the bench part of release 2.1's patch.
+   * - Sign-off's bench and gate-level runs of ``qte_top_compact``
+     - The same runs pass on the top's synthesized and routed netlists.
+   * - ``make check-compact-ports``
+     - Port traces of the sky130 reference, the synthesized netlists and
+       the compact top's routed netlist equal release 2.2's patched RTL in
+       the twelve runs of the design file and the twelve misaddressed
+       runs.
+   * - ``make check-compact-partition``
+     - The partition's netlists, DEF, GDS, abstract and three timing views
+       in the build, with the top's synthesized netlist and the sky130
+       reference, equal the sums of release 2.2's clean build.
+   * - ``make check-compact-own``
+     - Scan shift through every chain, four-state runs, flat timing of the
+       top with its partitions in both modes at the slow and fast corners,
+       the stricter antenna check and the cell classes.
+   * - ``make check-compact-layout``
+     - The floorplan, scan and pin targets, and the outline's own: the
+       slot, whole-row channels, the partitions on the row and site grid
+       with every pin on the top's tracks, no rows in the south margin and
+       every queue cell inside its fence.
+   * - ``make check-compact-pins``
+     - Edges, layers, order and shapes of the signal pins equal release
+       2.2's hand-off.
+   * - ``make check-compact-cuts``, ``make compact-sides``
+     - The routing demand across each cut line against the compact tracks,
+       and each side's density, placed and routed.
+
+The sign-off draw of mutants is the same as release 2.2's top, since the
+RTL is the same, and its survivors are release 2.2's. The project's own
+floorplan checks were seen to fail on bad input: ``flow/checks/compact_check.tcl``
+on release 2.2's routed top fails the slot, the south margin and the
+fence; ``checks/cut_lines.py --selftest`` fails a crowded strip and an
+unparsed line; ``checks/pin_order.py --selftest`` fails two swapped pins.
