@@ -425,6 +425,88 @@ first column.
      - 0
      - 372,739
      - 19,136
+   * - `release 3.0`_
+     - qte_top_compact
+     - development trial ``t0``: the compact outline without a fence; the placer put the queue in the east strip by itself
+     - +0.784
+     - not judged
+     - +0.066
+     - 8 at global route
+     - not judged
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_top_compact
+     - development builds and trials with fences as wide as the east strip (from 1,350 um up, 1,050 to 1,400, 1,150 to 1,350 and 1,250 to 1,450 um), one also taking in the band under the VBV SRAM with the rate controller's SRAM data registers, and one over the whole strip: global routing failed with overflow at the fence's edge (1,227 to 4,522 tracks where counted), and the whole-strip fence left detailed placement short of sites
+     - not routed
+     - not routed
+     - not routed
+     - 1,227 to 4,522
+     - not routed
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_top_compact
+     - development trials ``t5`` and ``t6``: fences 110 to 120 um wide with a corridor on their west side; ``t6`` routed, register clock spread 0.312 ns
+     - +0.630
+     - not judged
+     - +0.071
+     - 13 and 8 at global route
+     - not judged
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_top_compact
+     - development trial ``t7``, then the development build: ``t6`` with the tree builder bounded to 0.08 ns; whole sign-off run, failed only the missing record row (skew 0.216 ns, 90.488 mW), but the reciprocal SRAM's advance was 0.759 ns
+     - +0.560
+     - 0
+     - +0.045
+     - 8 at global route
+     - 0
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_top_compact
+     - development build: the advance aimed at 1.02 to 1.09 ns (0.849 to 0.917 ns routed), then trials ``t8`` and ``t9`` with the fence raised, which took the queue's write from +0.34 to +1.83 ns; ``t9`` taken
+     - +0.537
+     - not judged
+     - +0.072
+     - 8 at global route
+     - not judged
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_top_compact
+     - clean run of e74b947 (``make signoff-3.0``): sign-off failed electrical, two pins of a buffered tie net at 3.01 ns of slew; development build with a tie cell for each tied pin and the trim limit at 1.06 ns, sign-off's slack, electrical, clocks and power passing (skew 0.226 ns, 90.417 mW)
+     - +0.539, then +0.810
+     - 0
+     - +0.072, then +0.062
+     - 8 at global route
+     - 0
+     - not recorded
+     - not recorded
+   * - `release 3.0`_
+     - qte_trial_lp
+     - release 2.2's partition, ``make signoff-3.0`` from a clean checkout
+       of 9314aa8, whole sign-off with ``--record``, figures unchanged
+     - +0.695
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 192,671
+     - 11,495
+   * - `release 3.0`_
+     - qte_top_compact
+     - the compact top, same run (block 90.417 mW, 2,880.00 x
+       1,799.28 um), then the release bars
+     - +0.810
+     - 0
+     - +0.062
+     - 8 at global route
+     - 0
+     - 401,465
+     - 20,488
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -443,6 +525,7 @@ runs' size check and the reference build record.
 .. _release 2.0: 2026-12-22-release-2.0.rst
 .. _release 2.1: 2026-12-22-release-2.1.rst
 .. _release 2.2: 2026-12-23-release-2.2.rst
+.. _release 3.0: 2026-12-23-release-3.0.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
