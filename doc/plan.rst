@@ -1591,13 +1591,15 @@ band of 18 rows above the column. Across, the partition's 2,556.96 um leave
      - 41.58 um, 13 rows
      - 15.12 um, no rows
 
-Each side was sized from its own cells first. At release 2.2's placement
-the west strip held 117,700 um2 of cells, the east strip 97,700 um2 and the
-north strip 131,700 um2, and the tree, repair and hold buffers added about
-a tenth by the routed layout. In the compact outline the west strip has
-161,900 um2 of sites and the east strip 283,100 um2, so at the placer's
-density of 0.65 both take their cells with room for the hold estimate
-below, and the north strip takes what the placer moves there.
+Each side was sized from its own cells first. The west side is the west
+strip with the north strip's west half, where the input, configuration and
+weighting logic meet the reciprocal SRAM, and the east side the east strip
+with the north strip's east half. At release 2.2's placement the west side
+held 194,100 um2 of cells and the east side 153,100 um2, and the tree,
+repair and hold buffers added about a tenth by the routed layout. In the
+compact outline the west side has 359,500 um2 of sites and the east side
+366,900 um2, 54% and 42% full with release 2.2's cells, so both stay
+under the placer's density of 0.65 with room for the hold estimate below.
 
 Routing across the cut lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
