@@ -25,7 +25,7 @@ among those passed: 2,880.00 um, 1,799.28 um, 1.6006 and 90.417 mW. Then
     SIGNOFF PASS qte_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
 
 As in the earlier releases' release runs, the release run's DRC left out
-the kit's extra rules, which sign-off runs in a whole run of over 10,000
+the kit's extra rules, as sign-off does in a release run of over 10,000
 cells (the whole run above ran them), and no density was checked. The
 release bars took 1,697 s.
 
@@ -40,8 +40,8 @@ stopped during the top's sign-off, after its first six stages had passed,
 because the development build had just shown the reciprocal SRAM's clock
 advance at 0.759 ns, under the plan's 0.82 ns. At e74b947 the top's
 sign-off failed electrical on two pins at 3.01 ns of slew (limit 2.507 ns)
-and the run was stopped (``stages-e74b947.txt``); the cause and fix are
-below.
+and the run was stopped after its next six stages (``stages-e74b947.txt``);
+the cause and fix are below.
 
 The floorplan
 -------------
