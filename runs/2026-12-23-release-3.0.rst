@@ -311,7 +311,9 @@ activity. The verdict lines are in ``checks.txt``. The hold estimate at
 placement is ``make compact-place``'s.
 
 CI (``.ci/run``) from a fresh clone of 9314aa8 with an unset HOME passed
-26 steps of 26 in 1,057 s, with the clean run's sign-off sharing the cores.
+26 steps of 26 in 1,057 s, with the clean run's sign-off sharing the cores,
+and again from a fresh clone of 5720376, after the documents' commits, with
+an empty HOME: 26 of 26 in 870 s.
 
 What was not checked or failed
 ------------------------------
