@@ -4,7 +4,7 @@
 usage: congestion_picture.py HEATMAP.csv GUIDES OUTPUT.png
 
 HEATMAP.csv is the viewer's routing congestion map of the global route
-(flow/compact/congestion_picture.tcl), one line a routing cell with its box
+(flow/compact/congestion_map.tcl), one line a routing cell with its box
 and its usage in percent of the cell's capacity. GUIDES, a dump of
 checks/guide_dump.tcl, gives the die and the macros, which are drawn as
 outlines; cells under a macro are left white. A cell is grey under 50%,
@@ -17,7 +17,7 @@ import struct
 import sys
 import zlib
 
-BANDS = [(0.5, "#b0b0b0"), (0.7, "#2e9e3e"), (0.9, "#e0c020"), (1.0, "#f08020"), (99.0, "#d02020")]
+BANDS = [(0.5, "#b0b0b0"), (0.7, "#2e9e3e"), (0.9, "#e0c020"), (1.0, "#f08020"), (float("inf"), "#d02020")]
 
 
 def main():
@@ -59,7 +59,7 @@ def main():
         if under_macro(x0, y0, x1, y1):
             continue
         share = value / 100.0
-        band = next(index for index, (limit, colour) in enumerate(BANDS) if share <= limit or limit > 10)
+        band = next(index for index, (limit, colour) in enumerate(BANDS) if share <= limit)
         counts[band] += 1
         colour = BANDS[band][1]
         rgb = tuple(int(colour[k:k + 2], 16) for k in (1, 3, 5))

@@ -13,6 +13,8 @@ source [file join $flow_dir [string map {qte_ ""} $level] settings.tcl]
 source [file join $flow_dir read_views.tcl]
 read_def $out_dir/groute.def
 
+# Tracks as the floorplans make them; with the DEF's alone the heat map
+# came out different.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
