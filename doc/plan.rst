@@ -1769,3 +1769,142 @@ die's height and south pins with its width, each onto the nearest track
 of its layer and at least its edge's old spacing from the one before. North
 pins keep their distance from the complexity SRAM, so that they stay in the
 gap between the SRAMs. The integration notes list the positions.
+
+Single-port level buffers
+-------------------------
+
+Release 4.0 is the derivative of release 3.0 for the new chip's second
+revision: release 2.2's function at 135 MHz in a slot of at most 2,600 x
+1,625 um at 1.6:1 and at most 79.5 mW at the typical corner. Each lane's
+level buffer becomes one single-port RM_IHPSG13_1P_256x48 in place of the
+two-port 512x32 (53% less macro area, and about half the energy a pair).
+The levels are ``qte_trial_sp`` and ``qte_top_sp`` (modules ``qte_trial``
+and ``qte_top``), built in ``build/sp`` by ``flow/release_4.0.mk``. The
+sources are release 2.2's patched sources plus ``eco/release-4.0.patch``
+(the level buffer, the wrapper ``qte_sram_1p_256x48`` of both kits, the
+partition's hook-up and the new bench cases), applied by make to its own
+copy. The top's RTL is release 2.2's. Releases 1.0 to 3.0 stay as built.
+
+Level buffer operation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted as in the interface notes, section Partition ports: a
+pair that enters the partition's input register at edge t reaches the
+level buffer at edge t+4, and a read-out whose ``rd_valid`` the input
+register holds at edge r reads its pair j at edge r+1+j and puts it in the
+``lvl_`` register at edge r+3+j, as in every earlier release.
+
+* Words. Pair addresses stay nine bits, a ring of 512 pairs. Pair p sits
+  in word p/2 of its lane's SRAM, the even pair in bits 23:0 and the odd
+  pair in bits 47:24. ``bits_base`` and ``rd_base`` keep their values.
+* One port a lane. A lane's SRAM is read only by that lane's read-outs, so
+  a read-out on one lane leaves the other lane's port free for writes.
+* Reads keep their timing and the port. A read-out reads its base word at
+  edge r+1 and then, at edge r+1+j, the word of each even pair base+j. A
+  read at an even pair brings its odd partner too, which the odd half
+  register keeps for the next edge. A read-out from an even base reads 96
+  words, one from an odd base 97 (192 pairs), unless it reuses the held
+  half (below). Reads always have the port.
+* Capture register. The 48-bit register at the SRAM's data pins loads on
+  every edge with nothing before it (the sky130 wrapper loads it on the
+  edge after a read, since that macro does not hold its output). The half
+  select and the forwarding mux come after it.
+* Joined writes. An even pair waits in the join register. When its odd
+  partner arrives on the next pair, the two go to the SRAM as one word. An
+  odd pair whose partner is not in the join register is written alone with
+  the mask of the high half. An even pair whose partner has not come is
+  written alone with the mask of the low half, on an edge where its lane's
+  port and write buffer are both free; until then it waits in the join
+  register, and if its partner comes first the two are joined. A word
+  request is thus made by each odd pair and by nothing else.
+* Write buffer. Each lane has a buffer of two entries (word address, 48
+  bits of data and the two half enables, 58 bits). On each edge a lane's
+  port does the first of: a read; the oldest buffered write; the word
+  request of this edge; the lone even pair of the join register. A request
+  that does not get the port joins the buffer.
+* Forwarding. On the edge after each read, the lane's forwarding register
+  takes every half of the word read that is still pending, from the join
+  register and from the lane's buffer (the newest entry wins), as they
+  stand after the read's edge. The pair put out is the forwarded half where
+  there is one and the SRAM's half otherwise. A read-out may put out a pair
+  12 edges after it entered, so it may read the pair's word 6 edges after
+  the pair reached the level buffer, and the forwarding register gives the
+  pair from wherever it waits.
+* Held half and reuse. After a read-out at an odd base, whose last pair
+  base+191 is even, the odd half register holds pair base+192. It is held
+  for that lane: it is valid if the last write of pair base+192 reached the
+  level buffer no later than the read of that word (edge r+192), that is
+  entered the partition no later than edge r+188, and no write of that pair
+  has come since. A read-out on the same lane whose base is the held pair
+  takes its first pair from the odd half register and reads 96 words.
+  Any other read-out reads its base word again. An address match alone is
+  not enough (design review, finding MR-1): a lane read again 512 pairs
+  later, after a pause, or a different lane would take a stale or wrong
+  pair.
+* Core reset. A core reset drops the pairs that wait in the join register
+  and the write buffers, with the held half, as it drops a running
+  read-out. The partition's reset rule already lets the write pointer
+  restart at 0 and leaves the level buffer's contents unknown, so nothing
+  written before the reset is read after it.
+* Clock gates. The new registers load only when used, each group behind a
+  clock gate with the scan enable as its test enable, like the lanes'
+  banks: the join register on even pairs, a buffer entry when a write joins
+  it, the forwarding register on the edge after a read, the odd half
+  register after a read at an even pair.
+* Assertions. The RTL asserts that no write joins a full buffer, and, in
+  simulation only, that every pair read out equals the last pair written
+  at its address on its lane. At the end of each run it reports each lane's
+  peak buffer occupancy and how many read-outs broke the read-out rule of
+  the interface notes.
+
+Read-out rule and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the partition's own ports one port cannot serve every pattern that
+release 2.2's partition accepts (design review, finding MR-2): read-outs
+192 edges apart on one lane at odd bases that do not continue each other,
+with a pair on every edge, need 97 reads and 96 writes in 192 edges. The
+interface notes, section Partition ports, therefore state a read-out rule
+for release 4.0, a narrowing of release 2.2's partition contract: a lane
+has a credit of one after a core reset, which grows by one half on each
+edge more than 192 edges after the lane's last read-out started and never
+exceeds one; a read-out at an odd base that does not continue the lane's
+last read-out spends one and must find it.
+
+Depth. Take one lane and any run of n edges. Each word request comes from
+an odd pair, and pair addresses follow each other, so the run holds at most
+n/2 + 1/2 requests (lone even pairs take only free edges and never wait in
+the buffer). A read-out takes one read on every second edge of its 192,
+plus one at an odd base that it does not reuse, so the reads in the run
+are at most half the edges inside read-outs, plus one for the two read-outs
+cut by the run's ends, plus the extra reads. The edges outside read-outs
+(the idle edges i) earn credit at one half each, and the credit is at most
+one at the run's start, so the extra reads are at most 1 + i/2. Requests
+plus reads are then at most n/2 + 1/2 + (n - i)/2 + 1 + 1 + i/2 = n + 2.5.
+The buffer holds what came and did not get a free edge, at most the excess
+over any run, so two entries never overflow under the rule.
+
+The top keeps the rule. It reads each complete macroblock once, from one
+lane of one partition, and its read-out reaches the partition's input
+register at edge 218 of the macroblock, while its pair i reaches it at edge
+i + 9 (section Latency schedule); its pairs come on consecutive edges. Take two read-outs in a row on one lane,
+of complete macroblocks m1 and m2. With c complete macroblocks from m1 up
+to m2, k pairs of cut-short macroblocks between them and g idle edges, the
+starts lie 192c + k + g edges apart and the bases 192c + k pairs, so the
+lane earns (192(c - 1) + k + g)/2 of credit between them. For c of 2 or
+more that fills it. For c = 1 with k = 0 the bases follow each other: m2
+continues m1 if its first pair came no later than 188 edges after m1's
+read-out started, that is 192 + g + 9 <= 218 + 188, which holds whenever g
+is at most 205, and otherwise g/2 fills the credit. For k of 2 or more,
+k/2 fills it. For k = 1 the base's
+parity turns, so m2 is odd only if m1 was even. An even read-out spends
+nothing, and after it the lane holds at least one half: after a spending
+read-out it holds at least nothing, and the next read-out that can be even
+either comes after k = 1 (one half more) or keeps the parity of an even
+one (k = 0 or 2). So m2 finds one half plus one half, and the rule holds
+on every lane by construction.
+
+The locked partition bench draws read-outs at any base and lane 192 edges
+apart, so its runs may break the rule. Every locked run reports its breaks
+and each lane's peak occupancy, and a run that would overflow the buffer is
+answered in the design, never in the bench.
