@@ -745,16 +745,16 @@ Read-out rule of release 4.0. The partition with single-port level buffers
 read-out may start, since one port a lane cannot serve every pattern that
 the two-port buffers could (the plan, section Single-port level buffers):
 
-* A read-out continues its lane's last read-out when it reads the same
-  lane, its base is that read-out's base + 192 (modulo 512), that base was
-  odd, and the pair at its own base last entered the input register no
-  later than edge r+188, where r is the edge at which the input register
-  held the last read-out's ``rd_valid``.
+* A read-out continues the last read-out when it reads the same lane,
+  its base is that read-out's base + 192 (modulo 512), that base was odd,
+  and the pair at its own base last entered the input register no later
+  than edge r+188, where r is the edge at which the input register held
+  the last read-out's ``rd_valid``.
 * Each lane has a credit of one after a core reset. It grows by one half
   on each edge from r+193 on, where r is that of the lane's last read-out,
   and never exceeds one.
-* A read-out at an odd base that does not continue its lane's last
-  read-out takes one credit, and starts only when its lane has one. Other
+* A read-out at an odd base that does not continue the last read-out
+  takes one credit, and starts only when its lane has one. Other
   read-outs take none.
 
 The top keeps the rule by construction. A read-out that breaks it is

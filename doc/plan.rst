@@ -1831,8 +1831,9 @@ register holds at edge r reads its pair j at edge r+1+j and puts it in the
   the pair reached the level buffer, and the forwarding register gives the
   pair from wherever it waits.
 * Held half and reuse. After a read-out at an odd base, whose last pair
-  base+191 is even, the odd half register holds pair base+192. It is held
-  for that lane: it is valid if the last write of pair base+192 reached the
+  base+191 is even, the odd half register holds pair base+192. The lanes
+  share the odd half and forwarding registers, since one lane is read at a
+  time, so the held half belongs to the lane last read. It is valid if the last write of pair base+192 reached the
   level buffer no later than the read of that word (edge r+192), that is
   entered the partition no later than edge r+188, and no write of that pair
   has come since. A read-out on the same lane whose base is the held pair
@@ -1868,8 +1869,8 @@ interface notes, section Partition ports, therefore state a read-out rule
 for release 4.0, a narrowing of release 2.2's partition contract: a lane
 has a credit of one after a core reset, which grows by one half on each
 edge more than 192 edges after the lane's last read-out started and never
-exceeds one; a read-out at an odd base that does not continue the lane's
-last read-out spends one and must find it.
+exceeds one; a read-out at an odd base that does not continue the last
+read-out spends one and must find it.
 
 Depth. Take one lane and any run of n edges. Each word request comes from
 an odd pair, and pair addresses follow each other, so the run holds at most
