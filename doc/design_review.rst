@@ -564,3 +564,91 @@ runs named are those of release 3.0's record
      - Channels are whole rows, 18.9 um (5 rows).
      - The channel, grid and pin targets of ``make check-compact-layout``;
        sign-off's DRC and LVS.
+
+Review of the single-port level buffers
+---------------------------------------
+
+The plan's section Single-port level buffers was reviewed before release
+4.0 was built, against the requirements, the specification, release 2.2's
+and 3.0's records, the level buffer's RTL, the locked partition and block
+benches and the 256x48 macro's datasheet, LEF and Liberty, looking for
+faults in normal operation, at errors and limits, and against the budgets.
+Five faults were found and the plan was corrected for each. The slot grew
+from 2,560 x 1,600 um to 2,600 x 1,625 um because the first area estimate
+was wrong (MR-3). The runs named are those of release 4.0's record
+(``runs/2026-12-23-release-4.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Reuse of the last read-out's odd half keyed on the address alone.
+       After a macroblock cut short to one pair every base stays odd, so
+       a lane read again 512 pairs later, or after a pause longer than
+       the read delay, would take a stale first pair, and another lane
+       would take the other scale's levels. Reuse limited to back-to-back
+       read-outs instead lets macroblocks one idle edge apart cost 97
+       reads and 97 writes in 193 edges, and the buffer grows by a word
+       a macroblock.
+     - high
+     - The odd half is reused only on the lane last read, when the base
+       is the held pair and no write of that pair came after its word was
+       read. Otherwise the word is read again.
+     - The new bench cases of the patch (odd bases with 0, 1, 2 and 207
+       or more idle edges, the 188-edge boundary, a lane read again 512
+       pairs later, lane changes between back-to-back read-outs) and the
+       RTL's check that each reuse matches the rule's "continues", in
+       every run.
+   * - MR-2
+     - At the partition's own ports, read-outs 192 edges apart at odd
+       bases that do not continue each other, with a pair on every edge,
+       need 97 + 96 accesses in 192 edges, so no buffer depth holds. The
+       locked partition bench reads a pair 12 edges after it entered,
+       while it may still wait in the buffer.
+     - high
+     - A read-out that reaches a pair still in the join register or the
+       buffer takes it from there. The specification states a read-out
+       rule as a narrowing of release 2.2's partition contract, the plan
+       proves two entries a lane enough under it and shows that the top
+       keeps it. The RTL asserts no overflow and no stale pair.
+     - The proof in the plan, section Single-port level buffers; the
+       assertions in every bench run on RTL; each locked run's peak
+       occupancy and rule breaks in the record.
+   * - MR-3
+     - The first estimate put 15,000 um2 on flops that need about
+       16,500 um2 before muxes and growth, and its core disagreed with
+       its own sum, so the partition would land over 53%.
+     - medium
+     - The added cells are counted from their flops and the partition is
+       sized in core rows from its own synthesized cells. The plan states
+       the buffer depth that its area assumes, and the slot is 2,600 x
+       1,625 um.
+     - The project's utilization check at placement and routed; sign-off's
+       goals on the outline, die width, height and aspect.
+   * - MR-4
+     - Hold at the 256x48's data and mask inputs is 25 to 50 ps more than
+       at the two-port's, and its mask pins are live, so a launch flop
+       beside the pins with the advance at 0.82 ns misses hold by about
+       0.01 ns at the slow corner.
+     - low
+     - The level buffers' clock advance is derived again from the 256x48
+       tables with the mask pins counted, and hold repair at their inputs
+       is estimated at placement.
+     - Hold at the slow and fast corners in sign-off; the SRAM advance per
+       SRAM in the clock report.
+   * - MR-5
+     - The strips are about 240 um shorter than release 3.0's while the
+       top's cells stay the same, so at release 3.0's widths the east
+       strip loses about 15% of its area.
+     - low
+     - Each side is sized from its own cells and from the cut lines'
+       demand before the widths are fixed, with the east strip at about
+       235 um and the west side taken with the north band's west part.
+     - The record's tables of each side's density and of demand and
+       capacity per cut line.
