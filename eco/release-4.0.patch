@@ -47,7 +47,7 @@ index 0000000..8591b9c
 +
 +endmodule
 diff --git a/rtl/qte_level_buffer.sv b/rtl/qte_level_buffer.sv
-index c7d252c..dd6a6b6 100644
+index c7d252c..8363e89 100644
 --- a/rtl/qte_level_buffer.sv
 +++ b/rtl/qte_level_buffer.sv
 @@ -1,12 +1,16 @@
@@ -90,7 +90,7 @@ index c7d252c..dd6a6b6 100644
    // Write pointer and base
    logic [LEVEL_ADDR_W-1:0] write_address;
  
-@@ -61,51 +77,405 @@ module qte_level_buffer
+@@ -61,51 +77,418 @@ module qte_level_buffer
        lane_q <= read_lane;
    end
  
@@ -262,34 +262,40 @@ index c7d252c..dd6a6b6 100644
 +        count <= count - 1'b1;
 +
 +    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-+      logic from_request;
++      logic                   from_request;
++      logic                   from_next;
++      logic [WORD_ADDR_W-1:0] word;
++      logic [1:0]             halves;
++      logic [2*PAIR_W-1:0]    data;
 +
 +      // A slot takes the request where the queue ends after this edge's
 +      // pop, or the next slot's entry as the queue moves up.
 +      assign from_request = push && 32'(count) - 32'(pop) == slot;
-+      if (slot < DEPTH - 1)
-+        assign entry_load[slot] = from_request || (pop && 32'(count) > slot + 1);
-+      else
-+        assign entry_load[slot] = from_request;
- 
--    qte_sram_2p_512x32 u_sram (
++      assign from_next = slot < DEPTH - 1 && pop && 32'(count) > slot + 1;
++      assign entry_load[slot] = from_request || from_next;
++
 +      qte_clock_gate u_entry_gate (
 +        .clk        (clk),
 +        .enable     (entry_load[slot]),
 +        .test_enable(scan_en),
 +        .gated_clk  (entry_clk[slot])
 +      );
-+
+ 
+-    qte_sram_2p_512x32 u_sram (
 +      always_ff @(posedge entry_clk[slot])
 +        if (from_request) begin
-+          entry_word[slot] <= write_address[LEVEL_ADDR_W-1:1];
-+          entry_halves[slot] <= request_halves;
-+          entry_data[slot] <= request_word;
-+        end else if (slot < DEPTH - 1) begin
-+          entry_word[slot] <= entry_word[(slot + 1) % DEPTH];
-+          entry_halves[slot] <= entry_halves[(slot + 1) % DEPTH];
-+          entry_data[slot] <= entry_data[(slot + 1) % DEPTH];
++          word <= write_address[LEVEL_ADDR_W-1:1];
++          halves <= request_halves;
++          data <= request_word;
++        end else begin
++          word <= entry_word[(slot + 1) % DEPTH];
++          halves <= entry_halves[(slot + 1) % DEPTH];
++          data <= entry_data[(slot + 1) % DEPTH];
 +        end
++
++      assign entry_word[slot] = word;
++      assign entry_halves[slot] = halves;
++      assign entry_data[slot] = data;
 +    end
 +
 +    // Halves of the word just read that still wait, the newest first
@@ -332,7 +338,7 @@ index c7d252c..dd6a6b6 100644
 -    assign read_pair[lane] = read_word[lane][2*LEVEL_W-1:0];
 +    no_buffer_overflow: assert property (
 +      @(posedge clk) disable iff (!check_enable || rst_n !== 1'b1)
-+      !(push && !pop && count == DEPTH)
++      !(push && !pop && 32'(count) == DEPTH)
 +    );
 +  end
 +
@@ -349,8 +355,9 @@ index c7d252c..dd6a6b6 100644
 +  always_ff @(posedge forward_clk) begin
 +    forward_valid <= lane_forward_valid[lane_q1];
 +    forward_word <= lane_forward_word[lane_q1];
-+  end
-+
+   end
+ 
+-  // Which lane's word sits in its output register
 +  // Odd half register
 +  logic [PAIR_W-1:0]                    odd_half;
 +  logic                                 odd_clk;
@@ -361,9 +368,8 @@ index c7d252c..dd6a6b6 100644
 +      assign merged[lane][half*PAIR_W +: PAIR_W] = forward_valid[half]
 +        ? forward_word[half*PAIR_W +: PAIR_W] : captured[lane][half*PAIR_W +: PAIR_W];
 +    end
-   end
- 
--  // Which lane's word sits in its output register
++  end
++
 +  qte_clock_gate u_odd_gate (
 +    .clk        (clk),
 +    .enable     (read_q2 && !odd_q2),
@@ -438,6 +444,13 @@ index c7d252c..dd6a6b6 100644
 +  int      rule_breaks;
 +  int      stale_pairs;
 +
++  // Printed at every read-out and every new peak, so the last line of a run
++  // holds its totals: the bench's own verdict must stay the last line.
++  function automatic void report();
++    $display("LEVEL BUFFER %m: edge %0d, peak occupancy %0d %0d of %0d, read-outs %0d, odd bases read again %0d, held half reused %0d, read-out rule broken %0d, stale pairs %0d",
++             cycle, peak[0], peak[1], DEPTH, read_outs, odd_rereads, reuses, rule_breaks, stale_pairs);
++  endfunction
++
 +  initial begin
 +    cycle = 0;
 +    read_outs = 0;
@@ -495,6 +508,7 @@ index c7d252c..dd6a6b6 100644
 +          balance = balance < 2 ? 0 : balance - 2;
 +        end
 +        credit[read_lane] <= balance;
++        report();
 +        lane_start[read_lane] <= cycle;
 +        last_start <= cycle;
 +        last_known <= 1'b1;
@@ -505,8 +519,10 @@ index c7d252c..dd6a6b6 100644
 +
 +  for (genvar lane = 0; lane < TRIAL_LANES; lane++) begin : g_watch
 +    always @(posedge clk)
-+      if (g_lane[lane].count > peak[lane])
-+        peak[lane] <= g_lane[lane].count;
++      if (g_lane[lane].count > peak[lane]) begin
++        peak[lane] = g_lane[lane].count;
++        report();
++      end
 +
 +    always @(negedge clk)
 +      if (check_enable && rst_n === 1'b1 && read_select[lane] && shadow_known[out_address_q2]
@@ -517,9 +533,6 @@ index c7d252c..dd6a6b6 100644
 +      end
 +  end
 +
-+  final
-+    $display("LEVEL BUFFER %m: peak occupancy %0d %0d of %0d, read-outs %0d, odd bases read again %0d, held half reused %0d, read-out rule broken %0d, stale pairs %0d",
-+             peak[0], peak[1], DEPTH, read_outs, odd_rereads, reuses, rule_breaks, stale_pairs);
 +`endif
 +
  endmodule
