@@ -760,3 +760,25 @@ the two-port buffers could (the plan, section Single-port level buffers):
 The top keeps the rule by construction. A read-out that breaks it is
 still served while the lane's write buffer has room, and the bench's runs
 count such read-outs.
+
+Level buffers of release 4.0. Each lane's levels sit in one single-port
+256x48 SRAM, pair p in word p/2 with the even pair in the low 24 bits, so
+``bits_base`` and ``rd_base`` keep their values. Their operation, which the
+plan gives edge by edge (section Single-port level buffers), is:
+
+* Reads keep release 2.2's timing and always have their lane's port. A
+  read-out reads its base word and then the word of each even pair, and
+  the odd half register keeps each word's odd pair for the next edge, so a
+  read-out reads 96 words from an even base and 97 from an odd one.
+* A read-out that continues the last read-out takes its first pair from
+  the odd half register and reads 96 words.
+* An even pair waits in the join register and is written with its odd
+  partner as one word. A pair without its partner is written alone with
+  the mask of its half, an even one only on an edge when its lane's port
+  and write buffer are free.
+* A write that finds its lane's port taken waits in that lane's write
+  buffer of two words, which drains on the lane's free edges.
+* A read-out that reaches a pair still in the join register or the write
+  buffer takes it from there.
+* A core reset drops the pairs in the join register and the write buffers
+  and the held odd half. Nothing written before a reset is read after it.
