@@ -47,7 +47,7 @@ index 0000000..8591b9c
 +
 +endmodule
 diff --git a/rtl/qte_level_buffer.sv b/rtl/qte_level_buffer.sv
-index c7d252c..8363e89 100644
+index c7d252c..3d0ef41 100644
 --- a/rtl/qte_level_buffer.sv
 +++ b/rtl/qte_level_buffer.sv
 @@ -1,12 +1,16 @@
@@ -90,7 +90,7 @@ index c7d252c..8363e89 100644
    // Write pointer and base
    logic [LEVEL_ADDR_W-1:0] write_address;
  
-@@ -61,51 +77,418 @@ module qte_level_buffer
+@@ -61,51 +77,421 @@ module qte_level_buffer
        lane_q <= read_lane;
    end
  
@@ -202,6 +202,7 @@ index c7d252c..8363e89 100644
 +  logic [2*PAIR_W-1:0]     forward_word;
 +  logic [TRIAL_LANES-1:0][1:0]          lane_forward_valid;
 +  logic [TRIAL_LANES-1:0][2*PAIR_W-1:0] lane_forward_word;
++  logic [TRIAL_LANES-1:0][$clog2(DEPTH+1)-1:0] occupancy;
  
    for (genvar lane = 0; lane < TRIAL_LANES; lane++) begin : g_lane
 -    assign read_enable[lane] = read_busy && read_lane_now == 1'(lane);
@@ -260,6 +261,8 @@ index c7d252c..8363e89 100644
 +        count <= count + 1'b1;
 +      else if (pop && !push)
 +        count <= count - 1'b1;
++
++    assign occupancy[lane] = count;
 +
 +    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
 +      logic                   from_request;
@@ -519,8 +522,8 @@ index c7d252c..8363e89 100644
 +
 +  for (genvar lane = 0; lane < TRIAL_LANES; lane++) begin : g_watch
 +    always @(posedge clk)
-+      if (g_lane[lane].count > peak[lane]) begin
-+        peak[lane] = g_lane[lane].count;
++      if (int'(occupancy[lane]) > peak[lane]) begin
++        peak[lane] = int'(occupancy[lane]);
 +        report();
 +      end
 +
