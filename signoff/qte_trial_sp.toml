@@ -61,6 +61,17 @@ files = ["build/sp/src/rtl/qte_pkg.sv", "build/sp/src/rtl/qte_check_enable.sv", 
 plusargs = ["+test=basic +seed=1", "+test=extremes +seed=2", "+test=protocol +seed=3", "+test=reset +seed=4",
             "+test=stray +seed=5", "+test=random +seed=6", "+test=random +seed=7"]
 
+# Release 4.0's own cases of the single-port level buffers, on the locked
+# bench's classes
+[[extra_bench]]
+top = "qte_trial_sp_tb"
+files = ["build/sp/src/rtl/qte_pkg.sv", "build/sp/src/rtl/qte_check_enable.sv", "build/sp/src/rtl/ihp/qte_clock_gate.sv", "build/sp/src/rtl/ihp/qte_sram_1p_256x48.sv",
+         "build/sp/src/rtl/qte_quantizer.sv", "build/sp/src/rtl/qte_vlc_length.sv", "build/sp/src/rtl/qte_lane.sv", "build/sp/src/rtl/qte_scale_table.sv",
+         "build/sp/src/rtl/qte_level_buffer.sv", "build/sp/src/rtl/qte_trial.sv", "build/sp/src/tb/qte_model_pkg.sv", "build/sp/src/tb/qte_trial_bench_pkg.sv",
+         "build/sp/src/tb/qte_trial_sp_cases_pkg.sv", "build/sp/src/tb/qte_trial_sp_tb.sv"]
+plusargs = ["+test=sp_gaps +seed=1", "+test=sp_wrap +seed=3", "+test=sp_lanes +seed=4", "+test=sp_early +seed=5",
+            "+test=sp_reset +seed=6", "+test=sp_pressure +seed=8", "+test=sp_rule +seed=9"]
+
 # The outline of 86 rows at the top's column width, sized at 53% from the
 # synthesized area
 [[goal]]
