@@ -755,7 +755,8 @@ the two-port buffers could (the plan, section Single-port level buffers):
   and never exceeds one.
 * A read-out at an odd base that does not continue the last read-out
   takes one credit, and starts only when its lane has one. Other
-  read-outs take none.
+  read-outs take none, and one that breaks the rule leaves its lane's
+  credit at nothing.
 
 The top keeps the rule by construction. A read-out that breaks it is
 still served while the lane's write buffer has room, and the bench's runs
