@@ -1909,3 +1909,106 @@ The locked partition bench draws read-outs at any base and lane 192 edges
 apart, so its runs may break the rule. Every locked run reports its breaks
 and each lane's peak occupancy, and a run that would overflow the buffer is
 answered in the design, never in the bench.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition is sized in whole core rows at the top's column width from
+its own synthesized cells (``make sp-synth``, which also writes the table
+below), with two write buffer entries a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.2 cells
+     - Registers
+     - Area (um2)
+     - Release 4.0 cells
+     - Registers
+     - Area (um2)
+   * - Lane 0
+     - 3,644
+     - 198
+     - 41,997
+     - 3,648
+     - 198
+     - 42,167
+   * - Lane 1
+     - 3,587
+     - 198
+     - 41,622
+     - 3,594
+     - 198
+     - 41,862
+   * - Level buffer
+     - 216
+     - 88
+     - 5,457
+     - 2,017
+     - 529
+     - 39,057
+   * - Scale table
+     - 1,316
+     - 780
+     - 44,118
+     - 1,290
+     - 780
+     - 43,936
+   * - Partition's own registers and glue
+     - 401
+     - 262
+     - 14,224
+     - 616
+     - 262
+     - 16,151
+   * - Level buffer SRAMs
+     - 2
+     -
+     - 301,300
+     - 2
+     -
+     - 141,700
+
+The level buffer gains 441 registers: per lane a 24-bit join half, two
+58-bit buffer entries and 16 more capture bits, and once for both lanes
+the 50-bit forwarding register, the 24-bit odd half and the held pair.
+That is 33,600 um2 more than release 2.2's level buffer at synthesis, more
+than the review's 22,000 to 30,000 um2 (design review, finding MR-3),
+because the forwarding register and the second buffer entry were not in
+that count. With scan flops the standard cells come to 211,800 um2, and
+release 2.2's partition grew by 1.122 from that figure to its routed cells
+without spares. Spares (1,996 um2) and hold buffers at the SRAM inputs,
+which the estimate at placement puts at none, come on top:
+
+* cells 211,800 x 1.122 + 2,000 = 239,600 um2, SRAMs 141,700 um2;
+* core at 53%: 719,500 um2, which at the column's 2,228.16 um is 85.4
+  rows, so 86 rows (325.08 um);
+* core 2,228.16 x 325.08 um, die 2,237.76 x 332.64 um.
+
+The two SRAMs stand side by side along the north edge at the east end,
+unrotated with their pins facing south, and the lanes fill the west part
+and the band beneath them. Pins keep release 2.2's partition's edges,
+layers and order at positions scaled to the new height.
+
+Level buffer timing
+~~~~~~~~~~~~~~~~~~~
+
+The 256x48 gives its data 5.32 ns after its clock at the slow corner,
+against 6.62 ns for the two-port macro, so the read into the capture
+register gains about 1.3 ns, and the half select and forwarding mux after
+the capture register use part of it. The capture registers stand beside
+the data pins with no cell between, and the write buffer's data reach the
+SRAM inputs through one mux.
+
+The advance of the level buffers' clock is derived again for the 256x48
+(design review, finding MR-4). Its data and mask pins want 1.070 ns of
+hold at the slow corner (0.1 ns clock edge, 0.05 ns data edge), 0.045 ns
+more than the two-port's, and the mask pins are live now. A launch flop
+beside the pins gives 0.347 ns (0.365 ns derated by 0.95), and with the
+0.05 ns hold uncertainty and 0.05 ns of margin the SRAM clock must lead by
+at least 1.070 + 0.05 + 0.05 - 0.347 = 0.823 ns. The path into the SRAMs
+has about 2.7 ns to spare at no advance, which bounds it from above. The
+tree therefore delays the registers until each level buffer SRAM is 0.93
+ns ahead and trims a branch more than 1.07 ns ahead. The top's SRAMs keep
+release 3.0's window of 0.82 to 0.97 ns.
