@@ -2012,3 +2012,125 @@ has about 2.7 ns to spare at no advance, which bounds it from above. The
 tree therefore delays the registers until each level buffer SRAM is 0.93
 ns ahead and trims a branch more than 1.07 ns ahead. The top's SRAMs keep
 release 3.0's window of 0.82 to 0.97 ns.
+
+Top outline
+~~~~~~~~~~~
+
+On the site and row grid the slot gives a die of 2,599.68 x 1,621.62 um,
+5,416 sites by 429 rows, at 1.6031:1. The four partitions stand in one
+column in orientation R0, 4 x 332.64 um with three channels of 18.9 um
+(five rows each) and a south margin of 15.12 um without rows, which leaves
+a north strip of 219.24 um with a band of 19 rows under the three SRAMs.
+That strip is 4.7 um taller than release 3.0's, not the 60 um that the
+review expected (design review, findings MR-3 and MR-5), because the
+partition came out 332.64 um high rather than about 318 um.
+
+The sides were sized from release 3.0's placed and routed cells, with the
+hold repair estimated for this outline, against the new sites and tracks
+before the widths were fixed (``make sp-top-sizing``). With the plan's
+east strip of 235.20 um the west strip would be 126.72 um, and the west
+side with the north strip's west half would sit at 59.3% at placement
+against release 3.0's densest side of 53.4%. A trial at those widths put
+the band under the SRAMs at 445 of its 409 tracks at global route. The
+strips are therefore 151.20 um west and 210.72 um east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Sites, release 3.0 (um2)
+     - Sites, release 4.0 (um2)
+     - Release 3.0's placed cells and hold repair
+     - The same, routed
+   * - West strip
+     - 161,890
+     - 182,452
+     - 44.9%
+     - 50.0%
+   * - East strip
+     - 283,119
+     - 265,022
+     - 48.5%
+     - 55.0%
+   * - North strip, west half
+     - 197,624
+     - 156,895
+     - 63.1%
+     - 69.8%
+   * - North strip, east half
+     - 83,833
+     - 80,864
+     - 55.9%
+     - 67.8%
+   * - West side
+     - 359,514
+     - 339,347
+     - 53.3%
+     - 59.2%
+   * - East side
+     - 366,952
+     - 345,886
+     - 50.2%
+     - 58.0%
+
+The cut lines take release 3.0's global-route demand against the new
+usable tracks. The strips gain tracks and lose length, and the highest is
+the east strip beside ``u_trial2`` at 74%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut line
+     - Demand, release 3.0
+     - Usable, release 4.0
+     - Share
+   * - East strip beside ``u_trial0`` to ``u_trial3``
+     - 137, 338, 628, 451
+     - 850
+     - 16 to 74%
+   * - West strip beside ``u_trial0`` to ``u_trial3``
+     - 128, 231, 324, 176
+     - 610
+     - 21 to 53%
+   * - Channels
+     - 0
+     - 83
+     - 0%
+   * - South margin
+     - 1
+     - 67
+     - 2%
+   * - Band under the SRAMs
+     - 235
+     - 409
+     - 57%
+   * - North strip, whole height
+     - 210
+     - 966
+     - 22%
+
+Release 3.0's fixes stay: the east configuration queue in its fence beside
+the rate controller (2,479.68 to 2,590.08 um by 880 to 1,480 um), a tie cell
+per tied pin, decap from the switched charge and the tree built for power
+and balanced to 0.25 ns. Pins keep release 3.0's edges, layers and order
+at new positions, so release 4.0 is not a drop-in for release 3.0's slot.
+
+Hold estimate and SRAM clock trim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's estimate at placement added the whole skew target to every
+register pair and bracketed 13 to 3,770 buffers against 302 routed. The
+estimate now gives each clock pin the arrival that release 3.0's tree
+gave it and adds, on each worst hold path, only the derate of the branches
+that the two registers do not share (``flow/sp_top/clock_arrivals.tcl``,
+``flow/sp_top/hold_estimate.tcl``). On release 3.0's own placement it
+gives 302 buffers, the number that release 3.0 routed.
+
+Routing moved release 3.0's SRAM clock advance by 0.07 to 0.18 ns, and
+this outline's trials by -0.08 to +0.05 ns, too wide to aim the tree at.
+The tree therefore aims at 1.02 to 1.06 ns as before, and a scripted stage
+on the routed top (``flow/sp_top/clock_trim.tcl``) measures each SRAM's
+advance on the extracted layout and adds or removes one buffer in its
+clock branch until it lies within 0.83 to 0.96 ns, then routes only those
+nets again. One buffer moves an SRAM by about 0.125 ns at the slow corner,
+so the window is kept that wide, 0.01 ns inside the SRAMs' 0.82 to 0.97 ns.
