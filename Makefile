@@ -156,6 +156,7 @@ release:
 	$(MAKE) --no-print-directory eco-135-release
 	$(MAKE) --no-print-directory lp-release
 	$(MAKE) --no-print-directory compact-release
+	$(MAKE) --no-print-directory sp-release
 
 # Checks of the project's own that sign-off does not make, from their owners'
 # make fragments
@@ -167,8 +168,8 @@ OWN_CHECKS ?= checks
 # $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
 # goes on, so one run shows every miss; the run fails at the end.
 # make signoff-2.0 runs the grade's stages alone.
-# Release 2.1's stages follow, then release 2.2's and release 3.0's, and
-# make signoff-2.1, make signoff-2.2 and make signoff-3.0 run them alone.
+# Release 2.1's stages follow, then release 2.2's, 3.0's and 4.0's, and
+# make signoff-2.1 to make signoff-4.0 run them alone.
 # make signoff-1.x runs release 1.0's and 1.1's stages alone, on the
 # results of make signoff-2.0.
 # The own checks read the routed databases, and the port traces include the
@@ -178,7 +179,7 @@ RELEASE_1X_STAGES := synth ref layout handoff check-handoff-timing equiv signoff
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
 	check-eco-handoff-pins check-eco-own eco-power-slow
 SIGNOFF_STAGES := $(GRADE_STAGES) $(RELEASE_1X_STAGES) $(RELEASE_21_STAGES) $(RELEASE_22_STAGES) \
-	$(RELEASE_30_STAGES)
+	$(RELEASE_30_STAGES) $(RELEASE_40_STAGES)
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 
 # $(call run_stages,STAGES,LIST)

@@ -267,3 +267,4 @@ sp-cases: $(SP_CASES_PREREQ)
 	cat $(SP_CASES_DIR)/summary.txt; exit $$status
 
 -include flow/release_4.0_top.mk
+-include flow/release_4.0_checks.mk

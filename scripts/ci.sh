@@ -64,6 +64,21 @@ step signoff-top-compact-function signoff run signoff/qte_top_compact.toml -j 8 
     --only "${CI_FUNCTION_CHECKS_COMPACT:-lock,design}" --out "$build/signoff/ci_qte_top_compact"
 step compact-selftests sh -c "python3 checks/cut_lines.py --selftest && python3 checks/pin_order.py --selftest"
 
+# Release 4.0's copy of the sources, whose top files must be release 2.2's.
+# The partition's RTL is new, so its step draws coverage and mutants too,
+# while the top's step takes the lock and the design alone. The level
+# buffers' counts through the block bench and the locked partition bench on
+# the RTL follow, with the self-tests of release 4.0's own tables.
+step sp-sources make sp-src check-sp-top-rtl
+step signoff-trial-sp-function signoff run signoff/qte_trial_sp.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_qte_trial_sp"
+step signoff-top-sp-function signoff run signoff/qte_top_sp.toml -j 8 \
+    --only "${CI_FUNCTION_CHECKS_SP_TOP:-lock,design}" --out "$build/signoff/ci_qte_top_sp"
+step sp-bench make sp-bench
+step sp-cases make sp-cases
+step sp-partition-bench-rtl make sp-partition-bench SP_PARTITION_BENCH_BUILDS=rtl
+step sp-selftests make sp-selftests
+
 # The partition through global placement, then its placed netlist
 step synth make synth
 step place-trial make place-trial
