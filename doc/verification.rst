@@ -964,3 +964,111 @@ floorplan checks were seen to fail on bad input: ``flow/checks/compact_check.tcl
 on release 2.2's routed top fails the slot, the south margin and the
 fence; ``checks/cut_lines.py --selftest`` fails a crowded strip and an
 unparsed line; ``checks/pin_order.py --selftest`` fails two swapped pins.
+
+Release 4.0
+-----------
+
+Release 4.0 changes the partition's RTL: each lane's level buffer is one
+single-port SRAM with a join register, a write buffer, forwarding and a
+held odd half (the plan, section Single-port level buffers). The block's
+function and every port's timing stay release 2.2's, so the checks show
+that the new partition is cycle for cycle release 2.2's at both levels,
+that the level buffer's new states are reached, and that the read-out rule
+holds where the top drives the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - Sign-off's bench and gate-level runs of ``qte_trial_sp`` and
+       ``qte_top_sp``
+     - Release 2.1's bench, with the bench part of release 2.1's patch,
+       passes on the RTL and on both levels' synthesized and routed
+       netlists, and the locked partition bench and the new cases pass on
+       the partition's RTL and netlists.
+   * - ``make sp-bench``
+     - The twelve runs of the design file pass on release 4.0's RTL. The
+       level buffers' counts show no read-out rule break at any partition
+       and no stale pair.
+   * - ``make sp-partition-bench``
+     - The locked partition bench's seven runs pass on the RTL and on the
+       synthesized and routed partition netlists. The RTL runs list each
+       lane's peak buffer occupancy and the rule breaks; the netlists hold
+       no such counts.
+   * - ``make sp-cases``
+     - The patch's seven cases (below) pass, and the breaks that a counter
+       at the pins finds equal the level buffer's own count in every run.
+   * - ``make check-sp-ports``
+     - Port traces of the sky130 reference, the synthesized netlists and
+       both routed netlists equal release 2.2's patched RTL in the twelve
+       runs of the design file and the twelve misaddressed runs.
+   * - ``make check-sp-top-rtl``, ``make check-sp-rtl-identity``
+     - The top's files in release 4.0's copy equal release 2.2's byte for
+       byte, and the IHP and sky130 builds read the same RTL.
+   * - Sign-off's equivalence of each level
+     - Each synthesized netlist is equivalent to release 4.0's RTL.
+   * - ``make check-sp-own``
+     - Scan shift through every chain, four-state runs, flat timing of the
+       top with its partitions in both modes at the slow and fast corners
+       with every SRAM timed, the stricter antenna check and the cell
+       classes.
+
+The cases of the patch run through ``tb/qte_trial_sp_tb.sv``, which builds
+a class that extends the locked partition bench's, so every level read out
+is still checked by the locked model. Each case also asserts its own goal
+(reuses, refusals, held halves taken from the buffer, resets with pairs
+waiting), so that a case that misses its intent fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+   * - ``sp_gaps``
+     - A one-pair macroblock makes the bases odd, then back-to-back
+       read-outs at the top's schedule with 0, 1, 2, 204, 205, 206, 207
+       and 260 idle edges between macroblocks. A gap of 205 puts the next
+       first pair in at r+188, so the held half is reused and comes from
+       the write buffer; 206 puts it in at r+189 and must be refused.
+   * - ``sp_wrap``
+     - A lane read again at its held address after eight macroblocks on
+       the other lane or not read, and once exactly 512 pairs later.
+   * - ``sp_lanes``
+     - Back-to-back read-outs that change lanes at odd and even bases.
+   * - ``sp_early``
+     - Pairs put out exactly 12 edges after they entered while the write
+       buffer holds two words, and held halves taken from the buffer.
+   * - ``sp_reset``
+     - Core resets with two words in the buffer and an even pair waiting,
+       and with a held half whose address is read right after.
+   * - ``sp_pressure``
+     - A pair on every edge and read-outs that spend their credit on the
+       edge it returns.
+   * - ``sp_rule``
+     - Four placed rule breaks, continuing chains and the credit after a
+       reset, with no pairs during the read-outs.
+
+Each case was seen to fail on a faulty copy of the level buffer: reuse on
+the address alone, the lane or the written-since check dropped, forwarding
+off, the odd base's word never read, a read-out kept over a reset, and a
+one-entry buffer (caught by the overflow assertion, which also fails the
+locked protocol run).
+
+The level buffer's own checks start at the first reset rather than after
+the 24 edges that ``qte_check_enable`` waits for, since the locked
+partition bench holds its reset for only six edges; before that change
+they never ran in the locked runs. Two weaknesses remain. Forwarding from
+the join register never changes an output within the partition contract,
+since a word that the contract lets a read-out reach has its odd pair's
+request at least five edges earlier, so a copy without it passes every
+case. Keeping the buffer, the join register or the held half over a core
+reset is not seen at the pins either, since pending writes drain before
+any new pair arrives and a new write of the held pair cancels it. Both
+are kept in the design because the plan's operation asks for them, and
+both are listed in ``tb/pending``.
+
+The project's older flat timing script reads no view of the 256x48 and
+leaves such SRAMs untimed without a message. Release 4.0's flat timing
+(``checks/flat_timing_macros.tcl``) reads every SRAM's view and fails a
+corner where an instance has none.
