@@ -2030,8 +2030,9 @@ hold repair estimated for this outline, against the new sites and tracks
 before the widths were fixed (``make sp-top-sizing``). With the plan's
 east strip of 235.20 um the west strip would be 126.72 um, and the west
 side with the north strip's west half would sit at 59.3% at placement
-against release 3.0's densest side of 53.4%. A trial at those widths put
-the band under the SRAMs at 445 of its 409 tracks at global route. The
+against release 3.0's densest side of 53.4%. A trial at those widths
+(development trial A in the run table, ``runs/README.rst``) put the band
+under the SRAMs at 445 of its 409 tracks at global route. The
 strips are therefore 151.20 um west and 210.72 um east:
 
 .. list-table::
