@@ -507,6 +507,45 @@ first column.
      - 0
      - 401,465
      - 20,488
+   * - `release 4.0`_
+     - qte_trial_sp
+     - development build of the single-port partition (86 rows, SRAM
+       advance aimed at 0.93 ns), then a whole sign-off run without
+       ``--record``: every check passed but the missing record row
+     - +1.055
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 236,350
+     - not recorded
+   * - `release 4.0`_
+     - qte_top_sp
+     - development trial A at the plan's strips (west 126.72, east 235.20
+       um): the west side at 59.3% at placement, the band under the SRAMs
+       at 445 of 409 tracks at global route; routed for comparison
+     - +0.562
+     - not judged
+     - +0.068
+     - 1 at global route
+     - not judged
+     - not recorded
+     - not recorded
+   * - `release 4.0`_
+     - qte_top_sp
+     - development trial B at west 151.20 and east 210.72 um, taken: no
+       overflow, the band at 273 of 409 tracks, SRAM advance 0.896 to
+       0.947 ns routed; its whole sign-off run on the development
+       partition passed every check up to the constraints and was then
+       ended by a shutdown of the build machine, so routing, DRC, LVS,
+       power and the later checks were not judged in it
+     - +0.789
+     - 0
+     - +0.090
+     - 0 at global route
+     - not judged
+     - not recorded
+     - not recorded
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -526,6 +565,7 @@ runs' size check and the reference build record.
 .. _release 2.1: 2026-12-22-release-2.1.rst
 .. _release 2.2: 2026-12-23-release-2.2.rst
 .. _release 3.0: 2026-12-23-release-3.0.rst
+.. _release 4.0: 2026-12-23-release-4.0.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
