@@ -327,8 +327,7 @@ sp-selftests:
 # Release 4.0's stages of make signoff: the partition, then the top, then
 # the checks. make signoff-4.0 runs them alone, after release 3.0's top and
 # hand-off, which the top's pins and hold estimate are taken from. The power
-# stages set release 3.0's figures beside their own, so release 2.2's and
-# 3.0's power stages must have run.
+# stages set release 3.0's figures from its record beside their own.
 RELEASE_40_STAGES := sp-synth sp-partition signoff-qte_trial_sp check-sp-layout check-sp-paths \
 	sp-top-layout signoff-qte_top_sp check-sp-top-layout check-sp-top-paths check-sp-top-cuts \
 	sp-top-sides sp-top-congestion \
