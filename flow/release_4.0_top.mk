@@ -19,6 +19,11 @@ sp_top_env = LEVEL=qte_top_sp OUT_DIR=$(SP_TOP) NETLIST=$(SP_TOP_NETLIST) \
 
 common_qte_top_sp := $(common_qte_top_lp) flow/top_sp/settings.tcl
 
+# The floorplan is release 3.0's script, unchanged: it takes the pins from
+# PIN_SOURCE, here release 3.0's routed top, and the outline, strips and
+# fence from the level's settings (flow/top_sp/settings.tcl). Its error
+# messages name release 2.2, the pin source that it was written for.
+
 # $(call sp_top_stage,STAGE,INPUTS,SCRIPT)
 define sp_top_stage
 $(SP_TOP)/$(1).digest: $(2) FORCE
@@ -30,7 +35,7 @@ $(SP_TOP)/$(1).odb: $(SP_TOP)/$(1).digest
 endef
 
 $(eval $(call sp_top_stage,floorplan,$(SP_TOP_NETLIST) $(sp_partition_lef) $(SP_TOP_PIN_SOURCE) flow/top/pdn.tcl \
-	flow/scan_swap.tcl flow/spare_cells.tcl flow/compact/fence.tcl,flow/sp_top/floorplan.tcl))
+	flow/scan_swap.tcl flow/spare_cells.tcl flow/compact/fence.tcl,flow/compact/floorplan.tcl))
 $(eval $(call sp_top_stage,place,$(SP_TOP)/floorplan.odb $(sp_partition_libs) flow/scan_stitch.tcl,flow/place.tcl))
 $(eval $(call sp_top_stage,cts,$(SP_TOP)/place.odb,flow/lp/cts.tcl))
 $(eval $(call sp_top_stage,groute,$(SP_TOP)/cts.odb,flow/groute.tcl))
