@@ -34,9 +34,9 @@ function_step() {
 }
 FUNCTION="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# Sign-off runs in each lane take this many jobs; three lanes of sign-off
+# Sign-off runs in each lane take this many jobs; four lanes of sign-off
 # runs and one of make steps share the machine.
-CI_JOBS=${CI_JOBS:-4}
+CI_JOBS=${CI_JOBS:-3}
 
 # First, in order: the patched copies of the sources, which the sign-off
 # runs below read, and the quick self-tests.
@@ -53,29 +53,32 @@ step compact-selftests sh -c "python3 checks/cut_lines.py --selftest && python3 
 step sp-sources make sp-src check-sp-top-rtl
 step sp-selftests make sp-selftests
 
-# Then four lanes side by side. Sign-off's function checks on the RTL and
-# bench of every level: both levels of release 1.0, release 1.1's patched
-# top, both levels of the 135 MHz grade, release 2.1's patched top, release
-# 2.2's top (its partition takes the lock, design and bench alone), release
-# 3.0's top and release 4.0's top (the lock and the design alone, since
-# they reuse release 2.2's top RTL), and release 4.0's partition, whose RTL
-# is new, with coverage and mutants.
+# Then five lanes side by side, four of sign-off's function checks on the
+# RTL and bench of every level and one of make steps, balanced by the
+# steps' times in series. The function checks cover both levels of release
+# 1.0, release 1.1's patched top, both levels of the 135 MHz grade, release
+# 2.1's patched top, release 2.2's top (its partition takes the lock,
+# design and bench alone), release 3.0's top and release 4.0's top (the lock
+# and the design alone, since they reuse release 2.2's top RTL), and
+# release 4.0's partition, whose RTL is new, with coverage and mutants.
 lane_a() {
     function_step signoff-top-function qte_top "$FUNCTION"
     function_step signoff-eco-function qte_top_eco "$FUNCTION"
-    function_step signoff-top-lp-function qte_top_lp "$FUNCTION"
 }
 lane_b() {
+    function_step signoff-top-lp-function qte_top_lp "$FUNCTION"
+    function_step signoff-trial-135-function qte_trial_135 "$FUNCTION"
+}
+lane_c() {
     function_step signoff-trial-sp-function qte_trial_sp "$FUNCTION"
     function_step signoff-top-135-function qte_top_135 "$FUNCTION"
+}
+lane_e() {
+    function_step signoff-eco-135-function qte_top_135_eco "$FUNCTION"
+    function_step signoff-trial-function qte_trial "$FUNCTION"
     function_step signoff-trial-lp-function qte_trial_lp "${CI_FUNCTION_CHECKS_TRIAL_LP:-lock,design,bench}"
     function_step signoff-top-compact-function qte_top_compact "${CI_FUNCTION_CHECKS_COMPACT:-lock,design}"
     function_step signoff-top-sp-function qte_top_sp "${CI_FUNCTION_CHECKS_SP_TOP:-lock,design}"
-}
-lane_c() {
-    function_step signoff-trial-function qte_trial "$FUNCTION"
-    function_step signoff-trial-135-function qte_trial_135 "$FUNCTION"
-    function_step signoff-eco-135-function qte_top_135_eco "$FUNCTION"
 }
 # The make steps, in order in one lane: release 4.0's level buffer counts
 # through the block bench, its cases and the locked partition bench on the
@@ -99,7 +102,7 @@ lane_d() {
     step early-top make early-qte_top \
         EARLY_FLAGS_qte_top="-D partition_views=$build/qte_trial/placed_views"
 }
-lane_a & lane_b & lane_c & lane_d &
+lane_a & lane_b & lane_c & lane_e & lane_d &
 wait
 
 # Count every step's verdict; a step without one counts as failed.
