@@ -546,6 +546,31 @@ first column.
      - not judged
      - not recorded
      - not recorded
+   * - `release 4.0`_
+     - qte_trial_sp
+     - ``make signoff-4.0`` from a clean checkout of 62a381d, whole
+       sign-off with ``--record``: SIGNOFF PASS, 29 passed, the same
+       figures as the development build
+     - +1.055
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 236,351
+     - 13,561
+   * - `release 4.0`_
+     - qte_top_sp
+     - same run: the top's layout equals the development trial B's
+       figures (layout flow's timing on extracted parasitics below); its
+       whole sign-off with ``--record`` had passed 20 checks and was still
+       running when this row was written
+     - +0.789
+     - 0
+     - +0.090
+     - 0 at global route (final report)
+     - 0 (router)
+     - 396,341
+     - 20,611
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and

@@ -155,3 +155,20 @@ qte_trial_lp,setup_slack_ns,0.695111
 qte_trial_lp,synth_cells,9164
 qte_trial_lp,timed_endpoints,6674
 qte_trial_lp,wire_length_um,638058
+qte_trial_sp,bench_bounds_checked,91464
+qte_trial_sp,bench_choices_checked,240
+qte_trial_sp,bench_cycles_per_mb,192
+qte_trial_sp,bench_latency_cycles,224
+qte_trial_sp,bench_misaddressed_windows,0
+qte_trial_sp,cell_area_um2,236351
+qte_trial_sp,core_area_um2,724330
+qte_trial_sp,die_area_um2,744368
+qte_trial_sp,excepted_endpoints,0
+qte_trial_sp,exceptions,2
+qte_trial_sp,hold_slack_ns,0.095749
+qte_trial_sp,period_ns,7.407
+qte_trial_sp,power_mw,13.9004
+qte_trial_sp,setup_slack_ns,1.05523
+qte_trial_sp,synth_cells,11165
+qte_trial_sp,timed_endpoints,8714
+qte_trial_sp,wire_length_um,762357
