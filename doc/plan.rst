@@ -2013,6 +2013,35 @@ tree therefore delays the registers until each level buffer SRAM is 0.93
 ns ahead and trims a branch more than 1.07 ns ahead. The top's SRAMs keep
 release 3.0's window of 0.82 to 0.97 ns.
 
+The paths that bound the period, at the slow corner on release 4.0's
+routed levels, from the committed checks on the clean build of 62a381d
+(``make check-sp-paths`` and ``make check-sp-top-paths``,
+``runs/2026-12-23-release-4.0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 4.0, measured
+   * - Level buffer read, 1P clock to DOUT 5.32 ns, into its capture
+       register
+     - +2.110 ns, no cell between DOUT and the register, at most 89.3 um
+       from its pin
+   * - Level buffer captures through the half select and forwarding
+     - +2.294 ns (10 cells)
+   * - Into the level buffer SRAMs' inputs, setup and hold (slow corner)
+     - +1.711 ns and +0.507 ns
+   * - Top: rate controller's SRAM read into its data registers
+     - +0.896 ns (4 cells)
+   * - Top: east queue's read into the rate controller's SRAM data
+     - +1.010 ns
+   * - Top: decoder's write into the east queue
+     - +1.658 ns
+   * - Top: the rate decision
+     - +1.292 ns (31 cells)
+   * - Top: the partitions' bit totals into the rate controller
+     - +3.131 ns (4 cells)
+
 Top outline
 ~~~~~~~~~~~
 
