@@ -937,3 +937,77 @@ three corners, the netlist, the pin order files, the self-contained
 constraints and both levels' spare cell lists, with release 2.2's partition
 views beside them. The spare cells are laid out as in release 2.0, 13
 groups at the top.
+
+Release 4.0: single-port level buffers in the second revision's slot
+---------------------------------------------------------------------
+
+Release 4.0 is the derivative of release 3.0 for the new chip's second
+revision, which gives the block a slot of at most 2,600 x 1,625 um and a
+power bound of 79.5 mW at the typical corner. Its function at the pins is
+release 2.2's, cycle for cycle, and so are its clocks, resets, modes, port
+budgets and power pins. Inside, each lane's level buffer is one
+single-port 256x48 SRAM in place of the two-port 512x32, and both levels
+are laid out afresh (the plan, section Single-port level buffers).
+Releases 1.0 to 3.0 stay in production as they are.
+
+It is not a drop-in for release 3.0's slot. The outline is new, 2,599.68 x
+1,621.62 um (1.6031:1) against 2,880.00 x 1,799.28 um, and every pin moves.
+Each pin keeps release 3.0's edge, layer, shape and place in the order
+along its edge (``make check-sp-top-pins`` holds them to release 3.0's
+hand-off), so the neighbours' buses keep their order and only the channel
+routing to the block changes. The positions of every pin are in the
+hand-off's four pin order files, the centre of each pin in um from the
+south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Release 3.0, from to
+     - Release 4.0, from to
+   * - West (``in_*``)
+     - 36
+     - Metal3
+     - 1,024.80 to 1,513.68 um
+     - 923.58 to 1,365.84 um
+   * - East (``out_*``)
+     - 71
+     - Metal3
+     - 595.56 to 1,513.68 um
+     - 536.76 to 1,365.84 um
+   * - North (``mux_*``, ``clk_mux``, ``rst_mux_n``)
+     - 109
+     - Metal2
+     - 811.20 to 1,271.04 um
+     - 530.88 to 990.72 um
+   * - South (``scan_*``, ``clk_core``, ``rst_core_n``)
+     - 46
+     - Metal2
+     - 96.00 to 2,783.04 um
+     - 86.88 to 2,512.32 um
+
+The west and east pins moved with the die's height and the south pins with
+its width; the north pins moved 280.32 um west, as far as the die
+narrowed. The chip grid's
+TopMetal2 straps cross the block as before, and the block's own signals
+stay at or below TopMetal1.
+
+Power and clock insertion delay at the top, beside release 3.0's (90.42
+mW at the typical corner on the sustained workload; 3.067, 1.913 and
+1.270 ns at the slow, typical and fast corners), come from release 4.0's
+top sign-off run and clock report, which had not ended when these notes
+were last revised (``runs/2026-12-23-release-4.0.rst``). The partition
+alone draws 13.90 mW at the typical corner on its own sign-off run's
+activity, against 17.66 mW for release 2.2's partition on its own.
+
+The hand-off views of release 4.0 are built by ``make sp-handoff`` into
+``build/handoff-4.0``: the GDS, the abstract, timing views at the three
+corners (each written with its corner alone loaded), the netlist, the pin
+order files, the self-contained constraints and both levels' spare cell
+lists, with release 4.0's partition views beside them. The partition is
+new: its outline is 2,237.76 x 332.64 um against release 2.2's 2,556.96 x
+378.00 um, so a chip that reuses release 3.0's partition views must take
+release 4.0's instead. The spare cells are laid out as in release 2.0: 182
+in 13 groups at the top and 154 in 11 groups in each partition.
