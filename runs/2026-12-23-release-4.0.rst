@@ -356,7 +356,7 @@ The rest of release 4.0's own checks come after the top's sign-off in
 ``make signoff-4.0``. They were run in the development build of 39ec2b6,
 whose partition and top (floorplan, placement, tree, global route, route,
 DEF and GDS) equal the clean build's byte for byte, while the clean run's
-top sign-off went on; each passed (``checks.txt``) but two, as said:
+top sign-off went on; each passed (``checks.txt``), the pin check at its second run:
 
 * ``make check-sp-top-layout``, ``check-sp-top-paths``,
   ``check-sp-top-cuts``, ``sp-top-sides`` and ``sp-top-congestion``: the
@@ -364,10 +364,12 @@ top sign-off went on; each passed (``checks.txt``) but two, as said:
   congestion map above;
 * ``make sp-handoff`` and ``make check-sp-handoff-timing``: the hand-off
   views, and their timing against the project's constraints;
-* ``make check-sp-top-pins`` failed there, because the development build
-  had no release 3.0 hand-off to compare with (``PINS missing``), as it
-  must; release 3.0's hand-off exists only in the clean build, where the
-  stage has not run yet;
+* ``make check-sp-top-pins`` failed there first, because the development
+  build had no release 3.0 hand-off to compare with (``PINS missing``), as
+  it must; after ``make compact-handoff`` in that build it passed: all 262
+  pins keep release 3.0's edges, layers, order and shapes, moved by up to
+  147.84 um on the west and east edges, 280.32 um on the north and 270.72
+  um on the south;
 * ``make sp-bench`` (12 of 12 runs), ``make sp-partition-bench`` (21 of
   21: seven runs on each of the RTL and both netlists) and ``make
   sp-cases`` (9 of 9), with the counts above;
@@ -418,7 +420,7 @@ What was not checked or failed
   port traces, own checks, power, clock report) have not run in the clean
   build; all but the pins and the power ran in the development build, as
   said above. ``make sp-release`` has not run.
-* ``make check-sp-top-pins`` has not passed in any build of this record.
+* ``make check-sp-top-pins`` passed only in the development build.
 
 * ``make signoff`` of every configuration in one run was not done, and the
   whole sign-off runs and own checks of releases 1.0 to 3.0 were not
