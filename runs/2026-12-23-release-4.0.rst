@@ -1,5 +1,5 @@
 Release 4.0: single-port level buffers in the second revision's slot, clean build and sign-off
-=============================================================================================
+==============================================================================================
 
 Release 4.0 is release 3.0 with each lane's level buffer on one
 single-port 256x48 SRAM (the plan, section Single-port level buffers), for
