@@ -452,7 +452,9 @@ What was not checked or failed
 * The duplicate finder lists release 4.0's side report, outline check and
   the partition floorplan's opening steps as extended copies of release
   3.0's and release 1.0's scripts, which stay unedited because those
-  releases build from them.
+  releases build from them, and a few lines that release 4.0's table
+  scripts share among themselves (``checks/unit_cells.py``,
+  ``checks/sram_power.py``, ``flow/trial_sp/synth_units.py``).
 * Metal density was not checked, and the SRAMs are black boxes to
   sign-off, as in every release.
 
