@@ -407,7 +407,9 @@ sharing them, over the 20 minutes that CI may take. CI now copies the
 sources first and then runs four lanes of sign-off runs and one of make
 steps side by side: from a fresh clone of ea808dc with an empty HOME it
 passed 33 of 33 in 1,017 s, with the top's sign-off on one core. A first
-version with three lanes of sign-off runs (f371c86) took 1,215 s.
+version with three lanes of sign-off runs (f371c86) took 1,215 s. From a
+fresh clone of 468e4b7, after the documents' commits, with an empty HOME:
+33 of 33 in 996 s, the top's sign-off again on one core.
 
 
 What was not checked or failed
