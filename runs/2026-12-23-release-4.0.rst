@@ -29,8 +29,9 @@ verdict, the stages that follow it and the release bars of both levels
 are not in this record. Most of that time went to three long steps of
 sign-off's decks check, which compares the GDS with the database: each ran
 on one core inside the sign-off process and held its other checks until
-it ended, 37 minutes, then 36 minutes, then over two hours, with the
-process at 33 GB of memory. (The process was read with a debugger to see
+it ended, 37 minutes, then 36 minutes, then a third step that had run
+for 4 hours 23 minutes at 21:35 UTC, when the process held 35.8 GB of
+memory and the whole run had taken 5 hours 42 minutes without a verdict. (The process was read with a debugger to see
 where it spent the time; nothing of it was changed.) Release
 3.0's top, of about the same size, took 2,111 s for its whole run. The
 partition's own run took 1,234 s, against 580 to 660 s for release 2.2's
