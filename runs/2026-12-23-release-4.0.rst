@@ -329,7 +329,8 @@ The level buffers in the locked runs
 
 Every run prints each level buffer's peak occupancy per lane (of two
 entries), its read-outs, the odd bases read again, the held halves reused,
-the read-out rule's breaks at the ``rd_`` pins and stale pairs. In the
+the read-out rule's breaks at the ``rd_`` pins and stale pairs. These
+runs are the development build's of 39ec2b6 (Tests and checks). In the
 twelve runs of the block's bench (``make sp-bench``) no partition broke
 the rule, the peak was 1 of 2, and no pair was stale. In the locked
 partition bench's seven runs on the RTL (``make sp-partition-bench``) the
@@ -345,9 +346,8 @@ Tests and checks
 ----------------
 
 In the clean run, before the top's sign-off: the partition's whole
-recorded run (``qte_trial_sp.txt``), with release 2.1's bench and the
-locked partition bench with the patch's cases on the RTL and on the
-synthesized and routed netlists among its bench and gate-level items,
+recorded run (``qte_trial_sp.txt``), with its bench (13 items) and
+gate-level (20 items) checks on the benches that its configuration names,
 equivalence of the netlist with release 4.0's RTL, 30 of 30 mutants of a
 new draw caught (20 of 20 control), lines 99.1% and branches 98.2% by all
 benches; the partition's layout check and path table (above); and
@@ -395,7 +395,7 @@ need the top's sign-off activity and have not run. The partition's half
 of the clock report was run by hand in the clean build on the partition's
 sign-off activity (above).
 
-Cells by unit (``make sp-cells``): the level buffer grows from 216 cells
+Cells by unit (``make sp-cells``, development build): the level buffer grows from 216 cells
 and 88 registers to 2,017 and 529 at synthesis (5,457 to 39,057 um2), and
 to 2,527 cells placed; the lanes and the scale table are within 0.5% of
 release 2.2's. At the top every unit is within 2% of release 3.0's placed

@@ -571,6 +571,20 @@ first column.
      - 0 (router)
      - 396,341
      - 20,611
+   * - `release 4.0`_
+     - qte_top_sp
+     - development build of 39ec2b6, the top laid out with release 3.0's
+       floorplan script in place of its copy: floorplan, placement, tree,
+       global route, route, DEF and GDS equal the clean build's byte for
+       byte; release 4.0's own checks after the top's sign-off run there,
+       all passing (the pin check once release 3.0's hand-off was built)
+     - +0.789
+     - 0
+     - +0.090
+     - 0 at global route (final report)
+     - 0 (router)
+     - 396,341
+     - 20,611
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
