@@ -957,7 +957,9 @@ along its edge (``make check-sp-top-pins`` holds them to release 3.0's
 hand-off), so the neighbours' buses keep their order and only the channel
 routing to the block changes. The positions of every pin are in the
 hand-off's four pin order files, the centre of each pin in um from the
-south-west corner of the die.
+south-west corner of the die. The release 4.0 spans below are from the
+hand-off built in the development build of 39ec2b6, whose layouts equal
+the clean build of 62a381d byte for byte (``runs/2026-12-23-release-4.0.rst``).
 
 .. list-table::
    :header-rows: 1
