@@ -4,6 +4,7 @@
 // the core's request is seen. Both handshakes run on synchronized levels.
 // mux_alloc_ready drops as soon as either reset pin is seen low, so an
 // allocation taken before that still reaches the core before its reset.
+// Each half restarts when the link sees the core out of reset.
 module qte_link
   import qte_pkg::*;
 (
@@ -51,6 +52,8 @@ module qte_link
   alloc_t alloc_next;
   logic   alloc_seen;
   logic   accept;
+  logic   core_up_q;
+  logic   restart;
 
   qte_sync u_alloc_sync (
     .clk(clk),
@@ -60,13 +63,24 @@ module qte_link
 
   assign accept = mux_alloc_valid && mux_alloc_ready;
 
+  // A core reset can cut the handshake and leave the request high with no
+  // acknowledge to come, and the core takes a request only after it has seen
+  // it low. The half therefore restarts on the first edge that sees the core
+  // pin high again. The pin is low for at least 40 core cycles, so by then
+  // the core has written the allocation taken before mux_alloc_ready dropped
+  // and has been reset.
+  assign restart = core_up && !core_up_q;
+
   always_comb begin
     alloc_next = alloc_q;
-    case (alloc_q)
-      ALLOC_IDLE:    if (accept) alloc_next = ALLOC_WAIT;
-      ALLOC_WAIT:    if (alloc_seen) alloc_next = ALLOC_RELEASE;
-      default:       if (!alloc_seen) alloc_next = ALLOC_IDLE;
-    endcase
+    if (restart)
+      alloc_next = ALLOC_IDLE;
+    else
+      case (alloc_q)
+        ALLOC_IDLE:    if (accept) alloc_next = ALLOC_WAIT;
+        ALLOC_WAIT:    if (alloc_seen) alloc_next = ALLOC_RELEASE;
+        default:       if (!alloc_seen) alloc_next = ALLOC_IDLE;
+      endcase
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -74,7 +88,9 @@ module qte_link
       alloc_q <= ALLOC_IDLE;
       alloc_request <= 1'b0;
       mux_alloc_ready <= 1'b0;
+      core_up_q <= 1'b0;
     end else begin
+      core_up_q <= core_up;
       alloc_q <= alloc_next;
       alloc_request <= alloc_next == ALLOC_WAIT;
       mux_alloc_ready <= alloc_next == ALLOC_IDLE && core_up && link_stop_n;

@@ -1,7 +1,7 @@
 // Reset sequencing for both clock domains. Each pin is sampled in its own
-// domain. The core reset asserts 32 edges after its synchronizer, so the link
-// has stopped taking allocations and the last one is written before the core
-// stops, and it releases on the next edge. A distribution register per
+// domain. The core reset asserts once its synchronizer has been low for 33
+// edges in a row, so the link has stopped taking allocations and the last one
+// is written before the core stops, and it releases on the next edge. A distribution register per
 // partition and one for the top, followed by the top's local register, keep
 // all five regions at the same depth. In scan mode every reset that clears
 // flops, and every reset view used as a clear, is taken from its pin.
@@ -35,10 +35,12 @@ module qte_reset (
   );
 
   // A plain shift register rather than a counter, so the timed reset is
-  // known 35 edges after power-up even in a four-state simulation.
+  // known 35 edges after power-up even in a four-state simulation. Every
+  // sample is ORed, because a fall soon after a rise still finds the last
+  // reset's low samples in the history.
   always_ff @(posedge clk_core) begin
     core_history <= {core_history[30:0], core_sync_n};
-    core_timed_n <= core_sync_n || core_history[31];
+    core_timed_n <= core_sync_n || (|core_history);
   end
 
   // Distribution and local registers
@@ -62,9 +64,10 @@ module qte_reset (
     .rst_n_sync(link_sync_n)
   );
 
+  // As in the core domain, a reset needs four low samples in a row
   always_ff @(posedge clk_mux) begin
     link_history <= {link_history[1:0], link_sync_n};
-    link_local_n <= link_sync_n || link_history[2];
+    link_local_n <= link_sync_n || (|link_history);
   end
 
   assign link_rst_n = scan_mode ? rst_mux_n : link_local_n;
