@@ -44,9 +44,10 @@ the reset takes effect a fixed number of edges later. With ``clk_core``
 running and ``rst_core_n`` changing just after edge k:
 
 * a falling ``rst_core_n`` lets the core take pairs up to the one sampled at
-  edge k+36, and configuration words up to edge k+32. From edge k+37 every core register with a reset is cleared and
-  the east outputs are 0. The delay gives the link time to stop accepting
-  allocations before the core stops (see `North link`_).
+  edge k+36, and configuration words up to edge k+34. From edge k+37 every
+  core register with a reset is cleared and the east outputs are 0. The
+  delay gives the link time to stop accepting allocations before the core
+  stops (see `North link`_).
 * a rising ``rst_core_n`` makes edge k+6 the first edge that takes a pair.
   Pairs sampled at edges up to k+5 are ignored and are not counted as errors.
 
