@@ -947,8 +947,8 @@ Clocks and resets). With ``rst_core_n`` changing just after edge k:
      - Link
    * - ``rst_core_n`` falls
      - takes pairs up to edge k + 36, cleared from edge k + 37
-     - drops ``mux_alloc_ready`` and ``mux_cplx_valid`` within 3 ``clk_mux``
-       edges
+     - drops ``mux_alloc_ready`` and ``mux_cplx_valid`` on the third or
+       fourth ``clk_mux`` edge
    * - ``rst_core_n`` rises
      - first pair taken at edge k + 6
      - offers and accepts again once it sees the core out of reset
@@ -964,13 +964,16 @@ Each pin is held low for at least 40 ``clk_core`` and 8 ``clk_mux`` cycles
 with both clocks running, and both are low at power-up.
 
 The core enters reset late because the link must stop taking allocations
-first. The link sees ``rst_core_n`` fall within 3 ``clk_mux`` edges
-(111 ns). An allocation taken on the last of them reaches the core through
-the request synchronizer within 3 core edges (26 ns). The core copies it on
-the edge it sees the request and writes it within three more cycles
-(26 ns), 163 ns in all, while the core keeps running for at least 36 cycles
-(313 ns) after the fall. The allocation is therefore written
-before the core stops, and none is taken after.
+first. The link samples ``rst_core_n`` through a plain two-flop sampler and
+registers ``mux_alloc_ready`` and ``mux_cplx_valid`` from it, so it drops
+both within 4 ``clk_mux`` edges (148 ns). The fourth edge is needed when the
+first one falls too close to the pin's change for the sampler to take the
+new level. An allocation taken on the last of these edges reaches the core
+through the request synchronizer within 3 core edges (26 ns). The core
+copies it on the edge it sees the request and writes it within three more
+cycles (26 ns), about 200 ns in all at 115 MHz, while the core keeps running
+for at least 36 cycles (313 ns) after the fall. The allocation is therefore
+written before the core stops, and none is taken after.
 
 Each crossing is a four-phase handshake on synchronized request and
 acknowledge levels, with the data held still while the request is up. Each
