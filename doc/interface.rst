@@ -156,11 +156,12 @@ Inside a macroblock (after its first pair and before its 192nd):
      - Flag
    * - ``in_valid`` low
      - The macroblock is dropped. Later pairs without ``in_mb_start`` are
-       discarded.
+       discarded and set no flag.
      - ``out_error_flags[0]``
    * - A configuration word
      - The macroblock is dropped. The word itself is applied normally, in
-       stream order. Later pairs without ``in_mb_start`` are discarded.
+       stream order. Later pairs without ``in_mb_start`` are discarded and
+       set no flag.
      - ``out_error_flags[1]``
    * - ``in_mb_start``
      - The interrupted macroblock is dropped. The new macroblock starts with
@@ -170,11 +171,17 @@ Inside a macroblock (after its first pair and before its 192nd):
 A pair with ``in_valid`` high, ``in_config`` low and ``in_mb_start`` low
 outside a macroblock is discarded and sets ``out_error_flags[3]``. A macroblock
 whose channel is not configured when its first pair arrives is dropped whole
-and sets ``out_error_flags[5]``. Every dropped macroblock adds one to
-``out_drop_count``. A dropped macroblock produces nothing at the east port and
-no complexity, and does not change the VBV record. An interrupted intra
-macroblock leaves the channel's DC predictors as the blocks whose first pair
-was taken left them.
+and sets ``out_error_flags[5]``. Events inside it still set bits 0 to 2, and
+it is counted once. Every dropped macroblock adds one to ``out_drop_count``.
+A dropped macroblock produces nothing at the east port and no complexity,
+and does not change the VBV record. An interrupted intra macroblock leaves
+the channel's DC predictors as the blocks whose first pair was taken left
+them.
+
+Each of these events shows at the status outputs after edge s+2, where s is
+the edge that samples it at the west pins, as a CLEAR word does. The same
+holds for a configuration word that sets ``out_error_flags[4]``, whether it
+is bad or finds the east queue full.
 
 Configuration words
 -------------------
