@@ -48,8 +48,9 @@ running and ``rst_core_n`` changing just after edge k:
   core register with a reset is cleared and the east outputs are 0. The
   delay gives the link time to stop accepting allocations before the core
   stops (see `North link`_).
-* a rising ``rst_core_n`` makes edge k+6 the first edge that takes a pair.
-  Pairs sampled at edges up to k+5 are ignored and are not counted as errors.
+* a rising ``rst_core_n`` makes edge k+6 the first edge that takes a pair
+  or a configuration word. Pairs and words sampled at edges up to k+5 are
+  ignored and are not counted as errors.
 
 ``rst_mux_n`` drops ``mux_alloc_ready`` within 4 ``clk_mux`` edges after it
 falls and puts the link in reset from the 6th to 8th edge, so an allocation
