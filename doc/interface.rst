@@ -531,11 +531,12 @@ held while ``mux_cplx_valid`` is high.
 While the core is in reset, or about to enter it, ``mux_alloc_ready`` and
 ``mux_cplx_valid`` are 0. The link drops both on the 3rd or 4th ``clk_mux``
 edge after ``rst_core_n`` falls, well before the core enters reset (edge
-k+37), and an allocation taken before that is written before the core
-stops. While the link is in reset, pictures keep closing and their messages
-wait in the core's slots. A message that was in flight when the link was
-reset is sent again, so the multiplexer can see it twice if it had taken it
-just before the reset.
+k+37), and an allocation taken before that is written before the core stops.
+``mux_alloc_ready`` rises again on the 3rd or 4th ``clk_mux`` edge after
+``rst_core_n`` rises. While the link is in reset, pictures keep closing and
+their messages wait in the core's slots. A message that was in flight when
+the link was reset is sent again, so the multiplexer can see it twice if it
+had taken it just before the reset.
 
 Misaddressed allocations
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -951,7 +951,8 @@ Clocks and resets). With ``rst_core_n`` changing just after edge k:
        fourth ``clk_mux`` edge
    * - ``rst_core_n`` rises
      - first pair taken at edge k + 6
-     - offers and accepts again once it sees the core out of reset
+     - raises ``mux_alloc_ready`` again on the third or fourth ``clk_mux``
+       edge
    * - ``rst_mux_n`` falls
      - clears its half of both crossings after it has seen the link reset
      - drops ``mux_alloc_ready`` one ``clk_mux`` edge after the sampler
