@@ -254,8 +254,8 @@ word. Its fields are:
      - reserved
      - Ignored, sets ``out_error_flags[4]``.
 
-Per-channel words with a channel of 12 to 15 are ignored and set
-``out_error_flags[4]``.
+Bits that a word does not use are ignored. Per-channel words with a channel
+of 12 to 15 are ignored and set ``out_error_flags[4]``.
 
 A channel is configured once PICTURE, TARGET, FULLNESS, DRAIN and SCALE for
 all eight candidates have been written for it since the last core reset. The
