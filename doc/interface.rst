@@ -340,9 +340,9 @@ Intra DC, once for all candidates, with p the channel's intra_dc_precision:
   the differential d = QDC - predictor, and the predictor becomes QDC.
 * All three predictors of a channel restart at 2^(7+p) at the first block of
   an intra macroblock that carries ``in_slice_start`` or
-  ``in_picture_start``, or whose previous taken macroblock of that channel
-  was non-intra, or which is the channel's first intra macroblock since a
-  core reset (ISO/IEC 13818-2, clause 7.2.1).
+  ``in_picture_start``, or whose channel's last macroblock was non-intra, or
+  whose channel has had no macroblock since a core reset, counting only
+  macroblocks that were not dropped (ISO/IEC 13818-2, clause 7.2.1).
 * The level sent for position 0 of an intra block is d.
 
 Coded bits
@@ -398,9 +398,10 @@ Complexity
 
 Each taken macroblock of a channel with an open picture adds b(chosen) to the
 picture's bit count and b(chosen) * q(chosen) to its complexity. A macroblock
-with ``in_picture_start`` first closes the channel's open picture, if any, and
-then opens a new one of type ``in_picture_type``, to which it contributes.
-Macroblocks before a channel's first picture start contribute nothing.
+with ``in_picture_start`` that is not dropped first closes the channel's open
+picture, if any, and then opens a new one of type ``in_picture_type``, to
+which it contributes. A dropped one closes and opens nothing. Macroblocks
+before a channel's first picture start contribute nothing.
 Complexity saturates at 2^32 - 1 and the bit count at 2^28 - 1.
 
 The complexity SRAM holds, at address c*8 + t*2, the open picture's
