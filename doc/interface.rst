@@ -520,14 +520,19 @@ North link
 All ``mux_*`` ports are on ``clk_mux``. Both directions cross to the core
 with a four-phase handshake on synchronized request and acknowledge levels,
 with the data held still while the request is up. An allocation for channel
-12 to 15 is taken and writes nothing (release 2.1 flags it, see
-`Misaddressed allocations`_). An allocation writes only the drain bytes of
-the channel's VBV record. The core copies it on the edge it sees the
-request and writes it within three cycles, since only the macroblock slots go
-ahead of it. It applies from the first decision whose record read follows
-that write. ``mux_alloc_ready`` is low while an allocation is
-being passed to the core, so at most one is in flight. ``mux_cplx_*`` data is
-held while ``mux_cplx_valid`` is high.
+12 to 15 is taken and writes nothing (release 2.1 flags it, see `Misaddressed
+allocations`_). An allocation writes only the drain bytes of the channel's
+VBV record. The core copies it on the edge it sees the request and writes it
+within three cycles, since only the macroblock slots go ahead of it. It
+applies from the first decision whose record read follows that write.
+``mux_alloc_ready`` is low while an allocation is being passed to the core,
+so at most one is in flight. The multiplexer may withdraw or change an
+allocation until it is taken. The link takes the channel and drain that the
+pins hold on the edge where ``mux_alloc_valid`` and ``mux_alloc_ready`` are
+both high.
+
+Once high, ``mux_cplx_valid`` stays high until the message is taken or a
+reset clears it, and its data is held meanwhile.
 
 While the core is in reset, or about to enter it, ``mux_alloc_ready`` and
 ``mux_cplx_valid`` are 0. The link drops both on the 3rd or 4th ``clk_mux``
