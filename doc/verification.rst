@@ -29,8 +29,9 @@ Checks
    * - ``out_error_flags``, ``out_drop_count``
      - Every observed value must be one the model held within the last 256
        edges, in the model's order, and the final value must match. The
-       specification gives no edge for status updates, so this is the
-       tightest check that does not assume one.
+       specification shows each event after edge s+2 (section Protocol
+       errors), but the locked bench keeps its 256-edge window and does
+       not check that edge. Each run prints the longest delay it saw.
    * - Complexity messages
      - Content and order of every message taken, and the data held while
        ``mux_cplx_valid`` waits. A message taken twice fails, except that
