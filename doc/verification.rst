@@ -40,7 +40,10 @@ Checks
      - Low from the third ``clk_mux`` edge after ``rst_core_n`` falls until
        edge k+6 after it rises, and from the eighth ``clk_mux`` edge after
        ``rst_mux_n`` falls until the second edge after it rises. Never two
-       allocations on consecutive edges.
+       allocations on consecutive edges. The specification allows the
+       drop after ``rst_core_n`` falls to come on the fourth edge, so this
+       check is one edge stricter. It holds in a simulation without
+       delays, where the pin passes the synchronizer in two edges.
    * - Stimulus
      - The model flags a macroblock that would read a matrix entry or a VBV
        record that was never written, and an allocation taken between 140
