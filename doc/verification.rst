@@ -175,11 +175,6 @@ Readings taken
 Where the specification leaves a choice, the bench takes these readings and
 keeps its stimulus away from the others:
 
-* Pairs discarded after an interruption do not set ``out_error_flags[3]``.
-  The protocol run sets that flag before it sends such pairs.
-* The next intra macroblock after an interrupted non-intra one is never
-  sent without ``in_slice_start``, since "previous taken macroblock" could
-  include or exclude the interrupted one.
 * One complexity message is in flight at a time, and a message returns to
   its slot on a link reset only when the slot is free.
 * East configuration words never queue deeper than a few words, because the
@@ -189,6 +184,20 @@ keeps its stimulus away from the others:
 * The specification gives ``clk_core`` only at 115 MHz, but both link
   crossings are asynchronous and counted in edges, so one run takes the core
   at 62.5 MHz and expects the same behaviour.
+
+Pairs discarded after an interruption set no flag (the specification,
+section Protocol errors), and the model follows this rule. The protocol
+run, the only one that sends such pairs, sends them after a stray pair has
+set ``out_error_flags[3]``, so no run shows the flag staying low.
+
+The intra DC predictors look back only at macroblocks that were not
+dropped (the specification, section Quantization). The model also counts
+an interrupted macroblock as its channel's last one. That makes a
+difference only when the interrupted macroblock differs in being intra from
+the channel's last macroblock that was not dropped, or is intra with no
+such macroblock before it since a core reset. No run follows such an
+interrupted macroblock with an intra macroblock of its channel that carries
+neither ``in_slice_start`` nor ``in_picture_start``.
 
 Partition testbench
 -------------------
