@@ -199,6 +199,19 @@ such macroblock before it since a core reset. No run follows such an
 interrupted macroblock with an intra macroblock of its channel that carries
 neither ``in_slice_start`` nor ``in_picture_start``.
 
+Reset sequencing
+----------------
+
+The reset sequencing bench (``tests/reset_tb.sv``, ``make reset-bench``)
+drives the top with resets that fall again soon after they rose. A core
+reset falls 4 to 31 edges after its rise and must still clear the core from
+edge k+37 and no earlier. A link reset falls two ``clk_mux`` edges after
+its rise while an allocation is offered, which must still reach the core. A
+core reset cuts an allocation handshake, after which the link must take a
+new allocation and the core must use it. This last case runs once more at a
+``clk_core`` period short enough that the core enters reset before the link
+can see the acknowledge.
+
 Partition testbench
 -------------------
 
