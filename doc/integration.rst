@@ -43,7 +43,10 @@ chip, because it orders the two domains itself:
 * After ``rst_core_n`` falls, the core keeps working for 36 more cycles while
   the link stops accepting allocations, so an allocation that was already
   accepted is written before the core stops. The west port takes its last
-  pair 36 edges after the fall and its first pair 6 edges after the rise.
+  pair 36 edges after the fall and its last configuration word 34 edges
+  after it, however soon the pin falls after its previous rise. After the
+  rise, the sixth edge is the first that takes a pair or a configuration
+  word.
 * A core reset marks every channel unconfigured. Macroblocks of a channel
   are dropped and counted until firmware has written its whole
   configuration again (see below). The weight matrices, the scale tables
