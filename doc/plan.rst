@@ -946,20 +946,21 @@ Clocks and resets). With ``rst_core_n`` changing just after edge k:
      - Core
      - Link
    * - ``rst_core_n`` falls
-     - takes pairs up to edge k + 36, cleared from edge k + 37
+     - takes pairs up to edge k + 36 and configuration words up to
+       k + 34, cleared from edge k + 37
      - drops ``mux_alloc_ready`` and ``mux_cplx_valid`` on the third or
        fourth ``clk_mux`` edge
    * - ``rst_core_n`` rises
-     - first pair taken at edge k + 6
-     - raises ``mux_alloc_ready`` again on the third or fourth ``clk_mux``
-       edge
+     - first pair or configuration word taken at edge k + 6
+     - returns its allocation half to idle and raises ``mux_alloc_ready``
+       again on the third or fourth ``clk_mux`` edge
    * - ``rst_mux_n`` falls
      - clears its half of both crossings after it has seen the link reset
      - drops ``mux_alloc_ready`` one ``clk_mux`` edge after the sampler
-       sees the pin low, in reset from the sixth ``clk_mux`` edge
+       sees the pin low, in reset from the sixth to eighth ``clk_mux`` edge
    * - ``rst_mux_n`` rises
      - unchanged
-     - out of reset at the third ``clk_mux`` edge
+     - out of reset on the third or fourth ``clk_mux`` edge
 
 Each pin is held low for at least 40 ``clk_core`` and 8 ``clk_mux`` cycles
 with both clocks running, and both are low at power-up.
@@ -978,18 +979,31 @@ written before the core stops, and none is taken after.
 
 Each crossing is a four-phase handshake on synchronized request and
 acknowledge levels, with the data held still while the request is up. Each
-half of a crossing is cleared by its own domain's reset, and also,
-synchronously, by a synchronized copy of the other domain's reset. A reset
-of one domain thus leaves no half-finished handshake in the other, and the
-running domain is cleared on its own clock edge, with no asynchronous reset
-from the other domain reaching its flops. A message that was in flight when
-the link was reset goes back to its slot and is sent again.
+half of a crossing is cleared by its own domain's reset. The core's halves
+and the link's message half are also cleared, synchronously, while a
+synchronized copy of the other domain's reset is low. The link's allocation
+half is the exception, because an allocation taken before
+``mux_alloc_ready`` dropped must still reach the core. It keeps running
+while the core pin is low and returns to idle, with its request low, on the
+first ``clk_mux`` edge that sees ``rst_core_n`` high again. The pin is low
+for at least 40 core cycles, so by then the core has written that
+allocation and has itself been reset, and the core takes a new request
+only after it has seen the request low. A reset of one domain thus leaves
+no half-finished handshake in the other, and the running domain is cleared
+on its own clock edge, with no asynchronous reset from the other domain
+reaching its flops. A message that was in flight when the link was reset
+goes back to its slot and is sent again.
 
 The core reset pin passes through ``qte_reset_sync`` and a 32-flop shift
-register at the top, which makes the timed reset. Distribution registers
-beside each region carry it to the local reset registers, the top's own
-and one inside each partition behind its ``rst_core_n`` pin. On release
-the timed reset follows the synchronizer by one edge. With the pin changing
+register at the top that keeps the synchronizer's last 32 samples. The
+timed reset register ORs the synchronizer with all 32 of them, so it
+asserts only once the synchronizer has been low for 33 samples in a row,
+and it releases on the edge after the synchronizer goes high. A pin that
+falls again soon after it rose therefore still clears the core from edge
+k + 37 and no earlier, even though the shift register still holds low
+samples from the last reset. Distribution registers beside each region
+carry the timed reset to the local reset registers, the top's own and one
+inside each partition behind its ``rst_core_n`` pin. With the pin changing
 just after edge k:
 
 .. list-table::
@@ -1002,7 +1016,7 @@ just after edge k:
      - k + 2
      - k + 2
    * - Timed reset
-     - after the shift register
+     - k + 35
      - k + 3
    * - Distribution registers
      - k + 36
@@ -1012,8 +1026,12 @@ just after edge k:
      - k + 5
 
 All five regions therefore enter reset on edge k + 37 and leave it on edge
-k + 5, and the first pair is taken at edge k + 6. The link has its own
-``qte_reset_sync``, which samples ``rst_mux_n`` in ``clk_mux``.
+k + 5, and the first pair or configuration word is taken at edge k + 6. The
+link has its own ``qte_reset_sync``, which samples ``rst_mux_n`` in
+``clk_mux``, and a 3-flop history in the same form. The link's reset
+asserts once its synchronizer has been low for four samples in a row,
+which puts the link in reset from the sixth to eighth ``clk_mux`` edge after
+the pin falls, whatever the time since its last rise.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1, both clocks run at 20 MHz and every flop is on a
