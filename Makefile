@@ -51,6 +51,7 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/power_corner.mk
+include checks/reset_bench.mk
 
 # Synthesis
 $(BUILD)/qte_trial/synth.digest: FORCE
