@@ -652,3 +652,61 @@ was wrong (MR-3). The runs named are those of release 4.0's record
        235 um and the west side taken with the north band's west part.
      - The record's tables of each side's density and of demand and
        capacity per cut line.
+
+Reset sequencing after a short high time
+----------------------------------------
+
+After release 4.0's layout, the reset sequencing was worked again at the
+pins with a reset pin that falls soon after it rose, which the
+specification allows since it sets no least time high. Three faults were
+found, present in every release because every release shares the reset
+and link units. They were mended in the RTL, and the plan's section
+Clocks, resets and modes describes the mended design. The bench named is
+the reset sequencing bench (the verification page, section Reset
+sequencing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - ``rst_core_n`` falls 4 to 31 ``clk_core`` edges after it rose. The
+       timed reset looks at the one sample taken 32 edges earlier, which
+       still holds the last reset's low level, so the core is reset at
+       k+5 instead of k+37 and an allocation that the link takes in its
+       last edges is never written.
+     - high
+     - The timed reset is taken from the synchronizer and all 32 samples
+       of the history, so it asserts only after 33 low samples in a row.
+     - ``reset_tb +test=core_fall_after_rise``, d from 4 to 64
+   * - RS-2
+     - ``rst_mux_n`` falls two ``clk_mux`` edges after it rose, with an
+       allocation offered. The link enters reset on the 3rd edge after
+       the fall, the edge on which it takes the allocation, so the
+       allocation is lost and the next macroblock keeps the old drain.
+     - high
+     - The link's reset is taken from its synchronizer and the three
+       history samples, so it asserts from the 6th to 8th edge after any
+       fall.
+     - ``reset_tb +test=link_fall_after_rise``, gaps of 0 to 24 edges
+   * - RS-3
+     - A core reset cuts the allocation handshake after the link has
+       raised its request. The core's half is cleared and arms again only
+       after it sees the request low, while the link waits for an
+       acknowledge with the request high, so ``mux_alloc_ready`` stays 0
+       until a link reset. With RS-1 mended this needs the acknowledge
+       to come less than about 50 ns before edge k+37, so the rated
+       clocks keep it away by margin alone.
+     - high
+     - The link's allocation half returns to idle on the first
+       ``clk_mux`` edge that sees ``rst_core_n`` high again, by which
+       time the core has written the allocation taken before
+       ``mux_alloc_ready`` dropped and has been reset.
+     - ``reset_tb +test=alloc_restart`` at the rated clocks and
+       ``+test=alloc_restart_cut`` with ``clk_core`` at 3.5 ns, where the
+       core's reset cuts the handshake
