@@ -140,6 +140,7 @@ foreach name $early {
         }
     }
     puts "trim: [$trim getName] taken out for $name"
+    set locked [lsearch -all -inline -not -exact $locked $trim]
     odb::dbInst_destroy $trim
     odb::dbNet_destroy $output_net
     keep $input_net
