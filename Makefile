@@ -154,7 +154,6 @@ release:
 	signoff run signoff/qte_top.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top.release
 	signoff run signoff/qte_top_eco.toml -j $(THREADS) --release --out $(BUILD)/signoff/qte_top_eco.release
 	$(MAKE) --no-print-directory grade-release
-	$(MAKE) --no-print-directory eco-135-release
 	$(MAKE) --no-print-directory lp-release
 	$(MAKE) --no-print-directory compact-release
 	$(MAKE) --no-print-directory sp-release
@@ -169,8 +168,11 @@ OWN_CHECKS ?= checks
 # $(BUILD)/signoff_stages.txt. A stage that fails is listed and the run
 # goes on, so one run shows every miss; the run fails at the end.
 # make signoff-2.0 runs the grade's stages alone.
-# Release 2.1's stages follow, then release 2.2's, 3.0's and 4.0's, and
-# make signoff-2.1 to make signoff-4.0 run them alone.
+# Release 2.2's stages follow, then 3.0's and 4.0's, and make signoff-2.2
+# to make signoff-4.0 run them alone. Release 2.1's metal ECO is drawn
+# against release 2.0's wiring as built at commit 30a28ff, before the reset
+# units were mended, so its stages (make signoff-2.1) run at that commit
+# and are left out here and from the release bars.
 # make signoff-1.x runs release 1.0's and 1.1's stages alone, on the
 # results of make signoff-2.0.
 # The own checks read the routed databases, and the port traces include the
@@ -179,7 +181,7 @@ RELEASE_1X_STAGES := synth ref layout handoff check-handoff-timing equiv signoff
 	signoff-qte_top eco-synth eco eco-handoff check-eco-handoff-timing signoff-qte_top_eco \
 	$(OWN_CHECKS) eco-bench eco-bench-release-1.0 check-eco-rtl-identity check-eco-ports \
 	check-eco-handoff-pins check-eco-own eco-power-slow
-SIGNOFF_STAGES := $(GRADE_STAGES) $(RELEASE_1X_STAGES) $(RELEASE_21_STAGES) $(RELEASE_22_STAGES) \
+SIGNOFF_STAGES := $(GRADE_STAGES) $(RELEASE_1X_STAGES) $(RELEASE_22_STAGES) \
 	$(RELEASE_30_STAGES) $(RELEASE_40_STAGES)
 SIGNOFF_MAKE_VARS := LAYOUT_STAGE=final PORT_BUILDS='sky130 ihp rtl layout'
 

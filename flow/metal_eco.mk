@@ -5,6 +5,8 @@
 # from which the final database, GDS, netlist and parasitics are made as
 # the released stages make them. Release 2.0's files in $(GRADE_DIR) are
 # only read. The stage ends with sign-off's frozen check and fails with it.
+# The taps fit release 2.0's layout as built at commit 30a28ff; on the
+# layout of the mended reset units the stage stops at the first tap.
 
 ECO135_DIR := $(BUILD)/135eco
 ECO135_TOP := $(ECO135_DIR)/qte_top

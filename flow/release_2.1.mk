@@ -2,7 +2,10 @@
 # 2.0's partition
 # The function change is one patch in eco/, applied to a copy of the
 # grade's sources. The ECO stage itself is in flow/metal_eco.mk and writes
-# the routed top to $(RELEASE_21_TOP).
+# the routed top to $(RELEASE_21_TOP). Its taps are drawn against release
+# 2.0's wiring as built at commit 30a28ff, before the reset units were
+# mended, so the layout stages run at that commit. The patched sources,
+# their synthesis and the benches on them still serve release 2.2.
 
 RELEASE_21_PATCH := eco/release-2.1.patch
 RELEASE_21_DIR := $(BUILD)/135eco

@@ -227,9 +227,10 @@ lp-handoff: lp-layout $(LP_DIR)/ref_sky130/synth.v
 check-lp-handoff-timing:
 	$(MAKE) --no-print-directory check-handoff-timing $(LP_HANDOFF_VARS)
 
-# Pins, pin order and outline of release 2.2 must be those of release 2.1.
+# Pins, pin order and outline of release 2.2 must be those of release 2.1,
+# which kept release 2.0's by its frozen check.
 check-lp-handoff-pins:
-	@$(PYTHON) checks/handoff_pins.py $(RELEASE_21_HANDOFF_DIR) $(LP_HANDOFF_DIR) qte_top
+	@$(PYTHON) checks/handoff_pins.py $(GRADE_HANDOFF_DIR) $(LP_HANDOFF_DIR) qte_top
 
 # RTL identity of the patched copy between the kits, from its own root
 check-lp-rtl-identity: $(LP_SRC)/applied
@@ -330,20 +331,17 @@ lp-power: $(LP_SRC)/applied
 lp-power-2.1: $(RELEASE_21_SRC)/applied
 	$(MAKE) --no-print-directory power-instances $(RELEASE_21_POWER_VARS)
 
-# Breakdown by class and unit of both releases, from sign-off's own runs
+# Breakdown by class and unit of both levels, from sign-off's own runs
 lp_units = $(MAKE) --no-print-directory $(BUILD)/power/units/$(1).txt NETLIST=$(2)/final.v \
 	POWER_TSV=$(BUILD)/signoff/$(3)/power/instances.tsv REPORT=$(BUILD)/signoff/$(3)/report.json \
 	POWER_UNITS_OPTIONS=--unloaded $(4)
 
 lp-power-units:
-	$(call lp_units,qte_trial_135,$(GRADE_DIR)/qte_trial,qte_trial_135,)
-	$(call lp_units,qte_top_135_eco,$(RELEASE_21_TOP),qte_top_135_eco, \
-		PARTITION_REPORTS=qte_trial=$(BUILD)/signoff/qte_trial_135/report.json)
 	$(call lp_units,qte_trial_lp,$(LP_DIR)/qte_trial,qte_trial_lp,)
 	$(call lp_units,qte_top_lp,$(LP_DIR)/qte_top,qte_top_lp, \
 		PARTITION_REPORTS=qte_trial=$(BUILD)/signoff/qte_trial_lp/report.json)
 
-# Clock trees of both releases on their routed layouts and extracted
+# Clock trees of both levels on their routed layouts and extracted
 # parasitics: cells, capacitance, insertion delay, the SRAM clock advance
 # per SRAM and the level buffer captures fed straight from their SRAM
 # (the design review, finding PR-4)
@@ -355,20 +353,18 @@ lp_clock_report = $(call lp_env,$(1)) LEVEL=$(2) BLOCK_DIR=$(3) DATABASE=$(4)/fi
 
 lp-clock-report:
 	@mkdir -p $(LP_CHECK_DIR)/clock
-	$(call lp_clock_report,qte_trial,qte_trial_135,$(GRADE_DIR),$(GRADE_DIR)/qte_trial,qte_trial_135)
-	$(call lp_clock_report,qte_top,qte_top_135,$(GRADE_DIR),$(RELEASE_21_TOP),qte_top_135_eco)
 	$(call lp_clock_report,qte_trial,qte_trial_lp,$(LP_DIR),$(LP_DIR)/qte_trial,qte_trial_lp)
 	$(call lp_clock_report,qte_top,qte_top_lp,$(LP_DIR),$(LP_DIR)/qte_top,qte_top_lp)
-	@for name in qte_trial_135 qte_top_135_eco qte_trial_lp qte_top_lp; do echo "$$name:"; \
+	@for name in qte_trial_lp qte_top_lp; do echo "$$name:"; \
 		grep -h -E '^(clock cells|clock capacitance|register clock|SRAM clock|partition clock|level buffer|power|slack|hold cells)' \
 			$(LP_CHECK_DIR)/clock/$$name.log | sed 's/^/  /'; done
 
-# Release 2.2's stages of make signoff, which runs them after every earlier
-# release's, so release 2.1's sign-off runs and hand-off are there to
-# compare with. make signoff-2.2 runs them alone, on the results of the
-# earlier releases' stages. The power stages read the whole runs' activity.
+# Release 2.2's stages of make signoff, which runs them after release
+# 2.0's, so release 2.0's hand-off is there to compare pins with. make
+# signoff-2.2 runs them alone, on the results of the earlier releases'
+# stages. The power stages read the whole runs' activity.
 RELEASE_22_STAGES := lp-synth lp-bench lp-layout lp-handoff check-lp-handoff-timing \
-	signoff-qte_trial_lp signoff-qte_top_lp lp-power lp-power-2.1 lp-power-units lp-clock-report \
+	signoff-qte_trial_lp signoff-qte_top_lp lp-power lp-power-units lp-clock-report \
 	check-lp-partition-rtl check-lp-rtl-identity check-lp-ports check-lp-handoff-pins check-lp-own \
 	check-lp-layout check-lp-paths power-units-selftest lp-review-bench
 
