@@ -1,12 +1,19 @@
 # Stop on what the placed level must never carry forward
 # Fails on an illegal macro or cell placement, a supply pin without a net,
-# a supply net that check_power_grid rejects, or an endpoint that the SDC
-# leaves untimed.
+# a supply net that check_power_grid rejects, a name in the SDC that
+# matches nothing, or an endpoint that the SDC leaves untimed.
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] setup.tcl]
 
 read_db $out_dir/place.odb
+
+# A name that matches nothing is only a warning to read_sdc, so the
+# messages of reading the SDC are caught and judged below.
+sta::redirect_string_begin
 read_sdc $::env(SDC)
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+
 set_layers
 set block [ord::get_db_block]
 set failures 0
@@ -61,6 +68,11 @@ foreach net {VDD VSS} {
     set grid_ok [expr {![catch {check_power_grid -net $net} message]}]
     verdict grid_$net $grid_ok [expr {$grid_ok ? "in one piece" : $message}]
 }
+
+# Constraints that match nothing
+set sdc_warnings [regexp -all -inline -line {^\[WARNING.*$} $sdc_messages]
+verdict sdc_names [expr {![llength $sdc_warnings]}] \
+    [expr {[llength $sdc_warnings] ? "[llength $sdc_warnings] warnings reading the SDC, such as [lindex $sdc_warnings 0]" : "every name matched"}]
 
 # Untimed endpoints, unclocked registers, missing port delays, loops
 # check_setup gives 1 when it finds nothing.
