@@ -31,10 +31,12 @@ BENCH_FILES := $(filter-out $(TOP_RTL),$(call design_field,designs/qte_top.json,
 # A stage is redone when the digest of its inputs changes. Dates are not
 # compared, because the build folder outlives each fresh checkout.
 # $(call digest,FILES,WORDS) rewrites $@ only when the sum differs
+# Each make writes its sum to a file of its own first, because CI runs two
+# makes at once that both check the digests of the patched sources.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(strip $(2))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's/ .*//'; echo '$(strip $(2))'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 include tools/tools.mk
