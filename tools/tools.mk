@@ -70,6 +70,7 @@ run_bench = $(SIMULATOR) sim --top $(BENCH_TOP) --threads $(THREADS) --seed 1 \
 	> $(BENCH_DIR)/$(1).log 2>&1 \
 	&& grep -q '^BENCH PASS' $(BENCH_DIR)/$(1).log && ! grep -q '^BENCH FAIL' $(BENCH_DIR)/$(1).log
 
-# Equivalence of a netlist with the RTL, guided by the synthesis stages
-# $(call prove,TOP,NETLIST,STAGES,CLOCKS,FILES)
-prove = $(EQUIV_SCRIPT) $(@D) $(1) $(2) $(3) '$(4)' '$(IHP_SLOW_LIBS)' $(5)
+# Equivalence of a netlist with the RTL, guided by the synthesis stages;
+# LIBS adds the views of macros beyond IHP_MACROS
+# $(call prove,TOP,NETLIST,STAGES,CLOCKS,FILES,LIBS)
+prove = $(EQUIV_SCRIPT) $(@D) $(1) $(2) $(3) '$(4)' '$(strip $(IHP_SLOW_LIBS) $(6))' $(5)
