@@ -110,12 +110,15 @@ early-qte_top: $(EARLY_qte_top)
 	signoff run signoff/qte_top.toml --early $< $(EARLY_FLAGS_qte_top) --out $(BUILD)/signoff/qte_top.early
 
 # Partition views from its placement, for the top's early checks in CI
-placed-views: $(BUILD)/qte_trial/place.odb flow/placed_views.tcl
-	rm -rf $(BUILD)/qte_trial/placed_views
+# $(call placed_views,ENV,DIR) writes DIR/placed_views, one session a corner
+placed_views = rm -rf $(2)/placed_views; \
 	for corner in $(PARTITION_CORNERS); do \
-		$(call layout_env,qte_trial) CORNERS=$$corner $(layout_run) flow/placed_views.tcl \
-			> $(BUILD)/qte_trial/placed_view_$$corner.log 2>&1 || exit 1; \
+		$(1) CORNERS=$$corner $(layout_run) flow/placed_views.tcl > $(2)/placed_view_$$corner.log 2>&1 \
+			|| { tail -n 20 $(2)/placed_view_$$corner.log; exit 1; }; \
 	done
+
+placed-views: $(BUILD)/qte_trial/place.odb flow/placed_views.tcl
+	$(call placed_views,$(call layout_env,qte_trial),$(BUILD)/qte_trial)
 
 early: $(addprefix early-,$(LEVELS))
 

@@ -19,7 +19,7 @@ GRADE_PERIOD := 7.407
 .PHONY: grade-src grade-synth grade-layout grade-handoff grade-checks signoff-qte_trial_135 signoff-qte_top_135 \
 	check-grade-constraints check-grade-constraints-selftest check-grade-rtl-identity check-grade-ports \
 	check-grade-handoff-pins check-grade-handoff-timing check-grade-own check-grade-layout check-grade-paths grade-release grade-power-slow \
-	grade-review-bench check-grade-placed-trial
+	grade-review-bench check-grade-placed-trial grade-placed-views
 
 # Patched sources: release 1.1's copy, then the grade's patch
 $(GRADE_DIR)/src.digest: $(ECO_SRC)/applied FORCE
@@ -205,6 +205,10 @@ check-grade-layout: $(GRADE_DIR)/qte_trial/place.odb $(GRADE_DIR)/qte_top/place.
 # 53% before any routing (design review, finding GR-2)
 check-grade-placed-trial: $(GRADE_DIR)/qte_trial/place.odb
 	$(call grade_env,qte_trial) DATABASE=$< $(ROUTER) -exit flow/checks/layout_check.tcl
+
+# Views of the placed partition, for the early checks of the grade's tops
+grade-placed-views: $(GRADE_DIR)/qte_trial/place.odb flow/placed_views.tcl
+	$(call placed_views,$(call grade_env,qte_trial),$(GRADE_DIR)/qte_trial)
 
 # Slack of the paths that the plan's period table names, and the SRAM clock
 # advance, at the slow corner of each level

@@ -16,7 +16,7 @@ LP_DESIGN := designs/qte_top_lp.json
 LP_HANDOFF_DIR := $(BUILD)/handoff-2.2
 LP_CHECK_DIR := $(BUILD)/checks/lp
 
-.PHONY: lp-src lp-synth lp-bench lp-layout
+.PHONY: lp-src lp-synth lp-bench lp-layout lp-placed-views
 
 # Patched sources: release 2.1's copy, then the revision's patch
 $(LP_DIR)/src.digest: $(RELEASE_21_SRC)/applied FORCE
@@ -196,6 +196,10 @@ lp_level = $(LP_DIR)/$(1)/final.odb $(LP_DIR)/$(1)/final.spef $(LP_DIR)/$(1)/fin
 	$(LP_DIR)/$(1)/clock.png $(LP_DIR)/$(1)/spares.png $(LP_DIR)/$(1)/spare_cells.txt
 
 lp-layout: $(call lp_level,qte_trial) $(lp_partition_lef) $(lp_partition_libs) $(call lp_level,qte_top)
+
+# Views of the placed partition, for the early checks of the tops on it
+lp-placed-views: $(LP_DIR)/qte_trial/place.odb flow/placed_views.tcl
+	$(call placed_views,$(call lp_env,qte_trial),$(LP_DIR)/qte_trial)
 
 # Floorplan, scan and utilization targets of both levels, at the first
 # placement and on the final layout
