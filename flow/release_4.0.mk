@@ -17,7 +17,7 @@ SP_BENCH_FILES := $(addprefix $(SP_SRC)/,$(BENCH_FILES))
 SP_PIN_SOURCE := $(LP_DIR)/qte_trial/final.def
 
 .PHONY: sp-src sp-synth sp-synth-units sp-partition sp-place sp-groute check-sp-layout check-sp-paths \
-	signoff-qte_trial_sp
+	signoff-qte_trial_sp sp-placed-sanity check-sp-placed-layout sp-equiv sp-placed-views
 
 # Patched sources: release 2.2's copy, then the release's patch
 $(SP_DIR)/src.digest: $(LP_SRC)/applied FORCE
@@ -195,6 +195,27 @@ check-sp-layout: $(SP_DIR)/qte_trial/place.odb $(SP_DIR)/qte_trial/final.odb
 		$(call sp_env,qte_trial) DATABASE=$(SP_DIR)/qte_trial/$$stage.odb \
 			$(ROUTER) -exit flow/checks/layout_check.tcl || status=1; \
 	done; exit $$status
+
+# The placed partition alone, for CI: its sanity, and its floorplan and
+# scan targets before the clock tree
+sp-placed-sanity: $(SP_DIR)/qte_trial/place.odb flow/checks/placed_sanity.tcl
+	$(call sp_env,qte_trial) $(ROUTER) -exit flow/checks/placed_sanity.tcl
+
+check-sp-placed-layout: $(SP_DIR)/qte_trial/place.odb flow/checks/layout_check.tcl
+	$(call sp_env,qte_trial) DATABASE=$< $(ROUTER) -exit flow/checks/layout_check.tcl
+
+# Equivalence of the placed partition's netlist with release 4.0's RTL
+$(SP_DIR)/qte_trial/equiv.digest: $(SP_DIR)/qte_trial/place.v FORCE
+	$(call digest,$(SP_DIR)/qte_trial/place.v $(SP_TRIAL_RTL) $(EQUIV_SCRIPT) $(SP_SYNTH_LIB),$(TOOL_VERSIONS))
+
+$(SP_DIR)/qte_trial/equiv/report.json: $(SP_DIR)/qte_trial/equiv.digest
+	$(call prove,qte_trial,$(SP_DIR)/qte_trial/place.v,$(SP_DIR)/qte_trial/stages,clk_core,$(SP_TRIAL_RTL),$(SP_SYNTH_LIB))
+
+sp-equiv: $(SP_DIR)/qte_trial/equiv/report.json
+
+# Views of the placed partition, for the top's early checks
+sp-placed-views: $(SP_DIR)/qte_trial/place.odb flow/placed_views.tcl
+	$(call placed_views,$(call sp_env,qte_trial),$(SP_DIR)/qte_trial)
 
 # Slack of the plan's paths and the SRAM clock advance at the slow corner,
 # then the level buffer read from its capture registers, the inputs of each
