@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks of every landing: a serial first part, then four lanes side by
+# Checks of every landing: a serial first part, then six lanes side by
 # side; prints one line a step and a count
 set -u
 cd "$(dirname "$0")/.."
@@ -34,8 +34,17 @@ function_step() {
 }
 FUNCTION="${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
+# Sign-off's early constraint checks of one level, on a placed DEF or a
+# synthesized netlist
+early_step() {
+    local name=$1 config=$2 input=$3
+    shift 3
+    step "$name" signoff run "signoff/$config.toml" -j "$CI_JOBS" --early "$input" "$@" \
+        --out "$build/signoff/$config.early"
+}
+
 # Sign-off runs in each lane take this many jobs; four lanes of sign-off
-# runs and one of make steps share the machine.
+# runs and two of make steps share the machine.
 CI_JOBS=${CI_JOBS:-3}
 
 # First, in order: the patched copies of the sources, which the sign-off
@@ -53,8 +62,8 @@ step compact-selftests sh -c "python3 checks/cut_lines.py --selftest && python3 
 step sp-sources make sp-src check-sp-top-rtl
 step sp-selftests make sp-selftests
 
-# Then five lanes side by side, four of sign-off's function checks on the
-# RTL and bench of every level and one of make steps, balanced by the
+# Then six lanes side by side, four of sign-off's function checks on the
+# RTL and bench of every level and two of make steps, balanced by the
 # steps' times in series. The function checks cover both levels of release
 # 1.0, release 1.1's patched top, both levels of the 135 MHz grade, release
 # 2.1's patched top, release 2.2's top (its partition takes the lock,
@@ -80,33 +89,68 @@ lane_e() {
     function_step signoff-top-compact-function qte_top_compact "${CI_FUNCTION_CHECKS_COMPACT:-lock,design}"
     function_step signoff-top-sp-function qte_top_sp "${CI_FUNCTION_CHECKS_SP_TOP:-lock,design}"
 }
-# The make steps, in order in one lane: release 4.0's level buffer counts
-# through the block bench, its cases and the locked partition bench on the
-# RTL; then the partition through global placement and its placed netlist,
-# the grade's partition through global placement with its floorplan targets
-# and early constraints, and the constraints of both levels before routing.
+
+# Make steps of releases 1.0 to 2.1: the partitions of releases 1.0 and 2.0
+# through global placement with their floorplan targets, release 1.0's
+# also with its sanity check and equivalence, and the early checks of
+# every level, each top on its netlist and the views of its placed
+# partition
 lane_d() {
-    step sp-bench make sp-bench
-    step sp-cases make sp-cases
-    step sp-partition-bench-rtl make sp-partition-bench SP_PARTITION_BENCH_BUILDS=rtl
     step synth make synth
     step place-trial make place-trial
     step placed-sanity make placed-sanity-qte_trial
     step layout-check make layout-check-qte_trial
     step equivalence make equiv
-    step place-trial-135 make check-grade-placed-trial
-    step early-trial-135 signoff run signoff/qte_trial_135.toml --early "$build/135/qte_trial/place.def" \
-        --out "$build/signoff/qte_trial_135.early"
-    step early-trial make early-qte_trial EARLY_qte_trial="$build/qte_trial/place.def"
+    early_step early-trial qte_trial "$build/qte_trial/place.def"
     step placed-views make placed-views
-    step early-top make early-qte_top \
-        EARLY_FLAGS_qte_top="-D partition_views=$build/qte_trial/placed_views"
+    step top-netlists make "$build/eco/qte_top/synth.v" "$build/135/qte_top/synth.v" \
+        "$build/135eco/qte_top/synth.v"
+    early_step early-top qte_top "$build/qte_top/synth.v" \
+        -D partition_views="$build/qte_trial/placed_views"
+    early_step early-eco qte_top_eco "$build/eco/qte_top/synth.v" \
+        -D partition_views="$build/qte_trial/placed_views"
+    step place-trial-135 make check-grade-placed-trial
+    early_step early-trial-135 qte_trial_135 "$build/135/qte_trial/place.def"
+    step placed-views-135 make grade-placed-views
+    early_step early-top-135 qte_top_135 "$build/135/qte_top/synth.v" \
+        -D partition_views="$build/135/qte_trial/placed_views"
+    early_step early-eco-135 qte_top_135_eco "$build/135eco/qte_top/synth.v" \
+        -D partition_views="$build/135/qte_trial/placed_views"
 }
-lane_a & lane_b & lane_c & lane_e & lane_d &
+
+# Make steps of releases 2.2 to 4.0: release 4.0's benches on its RTL,
+# release 2.2's partition routed for the pins that release 4.0's floorplan
+# takes, release 4.0's partition through global placement with its placed
+# checks and equivalence, and the early checks of every level, each top on
+# release 2.2's netlist and the views of its placed partition
+lane_f() {
+    step sp-bench make sp-bench
+    step sp-cases make sp-cases
+    step sp-partition-bench-rtl make sp-partition-bench SP_PARTITION_BENCH_BUILDS=rtl
+    step route-trial-lp make "$build/lp/qte_trial/final.def"
+    step synth-sp make "$build/sp/qte_trial/synth.v"
+    step place-trial-sp make sp-place
+    step placed-sanity-sp make sp-placed-sanity
+    step layout-check-sp make check-sp-placed-layout
+    step equivalence-sp make sp-equiv
+    early_step early-trial-sp qte_trial_sp "$build/sp/qte_trial/place.def"
+    early_step early-trial-lp qte_trial_lp "$build/lp/qte_trial/place.def"
+    step placed-views-sp make sp-placed-views
+    step placed-views-lp make lp-placed-views
+    step top-netlist-lp make "$build/lp/qte_top/synth.v"
+    early_step early-top-sp qte_top_sp "$build/lp/qte_top/synth.v" \
+        -D partition_views="$build/sp/qte_trial/placed_views"
+    early_step early-top-lp qte_top_lp "$build/lp/qte_top/synth.v" \
+        -D partition_views="$build/lp/qte_trial/placed_views"
+    early_step early-top-compact qte_top_compact "$build/lp/qte_top/synth.v" \
+        -D partition_views="$build/lp/qte_trial/placed_views"
+}
+
+lane_a & lane_b & lane_c & lane_e & lane_d & lane_f &
 wait
 
 # Count every step's verdict; a step without one counts as failed.
-expected=33
+expected=52
 passed=$(cat "$build"/ci/*.result 2>/dev/null | grep -c '^PASS ')
 failed=$(cat "$build"/ci/*.result 2>/dev/null | grep -c '^FAIL ')
 if [ $((passed + failed)) -ne "$expected" ]; then
