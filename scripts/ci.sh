@@ -62,9 +62,9 @@ step compact-selftests sh -c "python3 checks/cut_lines.py --selftest && python3 
 step sp-sources make sp-src check-sp-top-rtl
 step sp-selftests make sp-selftests
 
-# Then six lanes side by side, four of sign-off's function checks on the
-# RTL and bench of every level and two of make steps, balanced by the
-# steps' times in series. The function checks cover both levels of release
+# Then six lanes side by side: four of sign-off's function checks on the
+# RTL and bench of every level, balanced by the steps' times in series, and
+# two of make steps, which end well before them. The function checks cover both levels of release
 # 1.0, release 1.1's patched top, both levels of the 135 MHz grade, release
 # 2.1's patched top, release 2.2's top (its partition takes the lock,
 # design and bench alone), release 3.0's top and release 4.0's top (the lock
