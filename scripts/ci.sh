@@ -64,38 +64,42 @@ step sp-selftests make sp-selftests
 
 # Then six lanes side by side: four of sign-off's function checks on the
 # RTL and bench of every level, balanced by the steps' times in series, and
-# two of make steps, which end well before them. The function checks cover both levels of release
-# 1.0, release 1.1's patched top, both levels of the 135 MHz grade, release
-# 2.1's patched top, release 2.2's top (its partition takes the lock,
-# design and bench alone), release 3.0's top and release 4.0's top (the lock
-# and the design alone, since they reuse release 2.2's top RTL), and
-# release 4.0's partition, whose RTL is new, with coverage and mutants.
+# two of make steps, which end well before them. Coverage and mutants are
+# drawn on the RTL of every delivered release: release 1.1's top, release
+# 2.2's top (which releases 3.0 and 4.0 reuse), the partition of releases
+# 1.0 to 3.0 and release 4.0's partition. The other levels take the lock,
+# the design and the bench: release 1.0's top and release 2.1's top are out
+# of production, release 2.0's RTL is release 1.1's (its patch is empty),
+# and release 2.2's partition RTL is release 1.0's.
+SUPERSEDED="${CI_FUNCTION_CHECKS_SUPERSEDED:-lock,design,bench}"
 lane_a() {
-    function_step signoff-top-function qte_top "$FUNCTION"
     function_step signoff-eco-function qte_top_eco "$FUNCTION"
+    function_step signoff-top-function qte_top "$SUPERSEDED"
 }
 lane_b() {
     function_step signoff-top-lp-function qte_top_lp "$FUNCTION"
-    function_step signoff-trial-135-function qte_trial_135 "$FUNCTION"
+    function_step signoff-trial-135-function qte_trial_135 "$SUPERSEDED"
 }
 lane_c() {
     function_step signoff-trial-sp-function qte_trial_sp "$FUNCTION"
-    function_step signoff-top-135-function qte_top_135 "$FUNCTION"
+    function_step signoff-top-135-function qte_top_135 "$SUPERSEDED"
 }
 lane_e() {
-    function_step signoff-eco-135-function qte_top_135_eco "$FUNCTION"
     function_step signoff-trial-function qte_trial "$FUNCTION"
+    function_step signoff-eco-135-function qte_top_135_eco "$SUPERSEDED"
     function_step signoff-trial-lp-function qte_trial_lp "${CI_FUNCTION_CHECKS_TRIAL_LP:-lock,design,bench}"
     function_step signoff-top-compact-function qte_top_compact "${CI_FUNCTION_CHECKS_COMPACT:-lock,design}"
     function_step signoff-top-sp-function qte_top_sp "${CI_FUNCTION_CHECKS_SP_TOP:-lock,design}"
 }
 
-# Make steps of releases 1.0 to 2.1: the partitions of releases 1.0 and 2.0
+# Make steps of releases 1.0 to 2.1: the reset sequencing bench on every
+# delivered release's sources, the partitions of releases 1.0 and 2.0
 # through global placement with their floorplan targets, release 1.0's
 # also with its sanity check and equivalence, and the early checks of
 # every level, each top on its netlist and the views of its placed
 # partition
 lane_d() {
+    step reset-bench make reset-bench
     step synth make synth
     step place-trial make place-trial
     step placed-sanity make placed-sanity-qte_trial
@@ -150,7 +154,7 @@ lane_a & lane_b & lane_c & lane_e & lane_d & lane_f &
 wait
 
 # Count every step's verdict; a step without one counts as failed.
-expected=52
+expected=53
 passed=$(cat "$build"/ci/*.result 2>/dev/null | grep -c '^PASS ')
 failed=$(cat "$build"/ci/*.result 2>/dev/null | grep -c '^FAIL ')
 if [ $((passed + failed)) -ne "$expected" ]; then
