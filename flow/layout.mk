@@ -68,7 +68,36 @@ $(eval $(call layout_stage,qte_top,floorplan,$(BUILD)/qte_top/synth.v $(partitio
 $(eval $(call layout_stage,qte_top,place,$(BUILD)/qte_top/floorplan.odb $(partition_libs) flow/scan_stitch.tcl,flow/place.tcl))
 $(eval $(call layout_stage,qte_top,cts,$(BUILD)/qte_top/place.odb,flow/cts.tcl))
 $(eval $(call layout_stage,qte_top,groute,$(BUILD)/qte_top/cts.odb,flow/groute.tcl))
-$(eval $(call layout_stage,qte_top,route,$(BUILD)/qte_top/groute.odb,flow/route.tcl))
+
+# The top's routing, then antenna repair on the routed database, as the
+# later releases' flows make it. OpenROAD's check, which sign-off makes,
+# finds long Metal4 wires into partition pins that the router's own check
+# passes; the router puts a diode beside each reported pin and routes those
+# nets again, and the check must then find nothing. The database before the
+# repair stays as routed.odb.
+$(BUILD)/qte_top/route.digest: $(BUILD)/qte_top/groute.odb FORCE
+	$(call digest,$(BUILD)/qte_top/groute.odb flow/route.tcl flow/antenna_check.tcl flow/antenna_repair.tcl \
+		flow/read_views.tcl $(common_qte_top),$(TOOL_VERSIONS) $(LAYOUT_THREADS) $(CELL_DIR) $(SRAM_DIR) \
+		$(shell openroad -version 2>&1 | head -n 1))
+
+$(BUILD)/qte_top/route.odb: $(BUILD)/qte_top/route.digest
+	$(call layout_env,qte_top) $(layout_run) flow/route.tcl > $(BUILD)/qte_top/route.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/qte_top/route.log; exit 1; }
+	mv $(BUILD)/qte_top/route.odb $(BUILD)/qte_top/routed.odb
+	mv $(BUILD)/qte_top/route.def $(BUILD)/qte_top/routed.def
+	$(call layout_env,qte_top) DEF=$(BUILD)/qte_top/routed.def REPORT=$(BUILD)/qte_top/routed_antenna.rpt \
+		$(EXTRACT_RUN) flow/antenna_check.tcl > $(BUILD)/qte_top/routed_antenna.log 2>&1
+	if grep -q VIOLATED $(BUILD)/qte_top/routed_antenna.rpt; then \
+		$(call layout_env,qte_top) ROUTED=$(BUILD)/qte_top/routed.odb REPORT=$(BUILD)/qte_top/routed_antenna.rpt \
+			$(layout_run) flow/antenna_repair.tcl > $(BUILD)/qte_top/antenna_repair.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/qte_top/antenna_repair.log; exit 1; }; \
+	else cp $(BUILD)/qte_top/routed.odb $(BUILD)/qte_top/route.odb; \
+		cp $(BUILD)/qte_top/routed.def $(BUILD)/qte_top/route.def; fi
+	$(call layout_env,qte_top) DEF=$(BUILD)/qte_top/route.def REPORT=$(BUILD)/qte_top/route_antenna.rpt \
+		$(EXTRACT_RUN) flow/antenna_check.tcl > $(BUILD)/qte_top/route_antenna.log 2>&1
+	grep -h 'ANT-000[12]' $(BUILD)/qte_top/routed_antenna.log $(BUILD)/qte_top/route_antenna.log
+	! grep -q VIOLATED $(BUILD)/qte_top/route_antenna.rpt
+
 $(eval $(call layout_stage,qte_top,final,$(BUILD)/qte_top/route.odb $(BUILD)/qte_trial/final.gds,flow/final.tcl))
 
 # The placement stage writes its netlist, and the final stage the GDS,
