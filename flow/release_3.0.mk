@@ -142,8 +142,10 @@ check-compact-pins:
 	@$(PYTHON) checks/pin_order.py $(LP_HANDOFF_DIR) $(COMPACT_HANDOFF_DIR) qte_top
 
 # The partition is release 2.2's: its netlist, DEF, GDS, abstract and timing
-# views in this build must equal release 2.2's recorded sums.
-COMPACT_PARTITION_SUMS := runs/2026-12-23-release-3.0/partition.sha256
+# views in this build, and release 2.2's top and sky130 netlists, must equal
+# the sums recorded for release 2.2 with the mended reset units. The
+# partition's lines equal those of release 3.0's first record.
+COMPACT_PARTITION_SUMS := runs/2026-12-24-reset-mend/partition-2.2.sha256
 
 check-compact-partition:
 	@mkdir -p $(COMPACT_CHECK_DIR)
