@@ -94,20 +94,39 @@ qte_top_lp,bench_choices_checked,240
 qte_top_lp,bench_cycles_per_mb,192
 qte_top_lp,bench_latency_cycles,224
 qte_top_lp,bench_misaddressed_windows,0
-qte_top_lp,cell_area_um2,394331
+qte_top_lp,cell_area_um2,398948
 qte_top_lp,core_area_um2,5.60971e+06
 qte_top_lp,die_area_um2,5.69125e+06
 qte_top_lp,die_aspect,1.59964
-qte_top_lp,excepted_endpoints,1977
+qte_top_lp,excepted_endpoints,1987
 qte_top_lp,exceptions,9
-qte_top_lp,hold_slack_ns,0.089687
+qte_top_lp,hold_slack_ns,0.096716
 qte_top_lp,max_delays_ns,57.407
 qte_top_lp,period_ns,7.407
-qte_top_lp,power_mw,89.871
-qte_top_lp,setup_slack_ns,0.765728
-qte_top_lp,synth_cells,13916
-qte_top_lp,timed_endpoints,17414
-qte_top_lp,wire_length_um,1.7891e+06
+qte_top_lp,power_mw,89.5093
+qte_top_lp,setup_slack_ns,0.778462
+qte_top_lp,synth_cells,13938
+qte_top_lp,timed_endpoints,17420
+qte_top_lp,wire_length_um,1.73922e+06
+qte_top_sp,bench_bounds_checked,91464
+qte_top_sp,bench_choices_checked,240
+qte_top_sp,bench_cycles_per_mb,192
+qte_top_sp,bench_latency_cycles,224
+qte_top_sp,bench_misaddressed_windows,0
+qte_top_sp,cell_area_um2,398185
+qte_top_sp,core_area_um2,4.12603e+06
+qte_top_sp,die_area_um2,4.21569e+06
+qte_top_sp,die_aspect,1.60314
+qte_top_sp,excepted_endpoints,1987
+qte_top_sp,exceptions,9
+qte_top_sp,hold_slack_ns,0.049015
+qte_top_sp,max_delays_ns,57.407
+qte_top_sp,period_ns,7.407
+qte_top_sp,power_mw,75.3409
+qte_top_sp,setup_slack_ns,1.08645
+qte_top_sp,synth_cells,13938
+qte_top_sp,timed_endpoints,17420
+qte_top_sp,wire_length_um,1.8008e+06
 qte_trial,bench_cycles_per_mb,192
 qte_trial,bench_latency_cycles,224
 qte_trial,cell_area_um2,191838
