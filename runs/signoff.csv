@@ -57,20 +57,20 @@ qte_top_compact,bench_choices_checked,240
 qte_top_compact,bench_cycles_per_mb,192
 qte_top_compact,bench_latency_cycles,224
 qte_top_compact,bench_misaddressed_windows,0
-qte_top_compact,cell_area_um2,401465
+qte_top_compact,cell_area_um2,403247
 qte_top_compact,core_area_um2,5.0825e+06
 qte_top_compact,die_area_um2,5.18193e+06
 qte_top_compact,die_aspect,1.60064
-qte_top_compact,excepted_endpoints,1977
+qte_top_compact,excepted_endpoints,1987
 qte_top_compact,exceptions,9
-qte_top_compact,hold_slack_ns,0.061931
+qte_top_compact,hold_slack_ns,0.038978
 qte_top_compact,max_delays_ns,57.407
 qte_top_compact,period_ns,7.407
-qte_top_compact,power_mw,90.4165
-qte_top_compact,setup_slack_ns,0.810005
-qte_top_compact,synth_cells,13916
-qte_top_compact,timed_endpoints,17414
-qte_top_compact,wire_length_um,1.94656e+06
+qte_top_compact,power_mw,90.5871
+qte_top_compact,setup_slack_ns,0.718599
+qte_top_compact,synth_cells,13938
+qte_top_compact,timed_endpoints,17420
+qte_top_compact,wire_length_um,1.94147e+06
 qte_top_eco,bench_bounds_checked,91464
 qte_top_eco,bench_choices_checked,240
 qte_top_eco,bench_cycles_per_mb,192
