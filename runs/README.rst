@@ -585,6 +585,48 @@ first column.
      - 0 (router)
      - 396,341
      - 20,611
+   * - `reset mend`_
+     - qte_top_lp
+     - mended reset units, new layout and whole sign-off, PASS
+     - +0.778
+     - 0
+     - +0.097
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 398,948
+     - 13,938 synthesized
+   * - `reset mend`_
+     - qte_top_compact
+     - mended reset units, new layout and whole sign-off, PASS
+     - +0.719
+     - 0
+     - +0.039
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 403,247
+     - 13,938 synthesized
+   * - `reset mend`_
+     - qte_top_sp
+     - mended reset units, new layout, every check but drc and lvs (28
+       passed); the decks check does not end
+     - +1.086
+     - 0
+     - +0.049
+     - 0 (sign-off routing)
+     - not judged
+     - 398,185
+     - 13,938 synthesized
+   * - `reset mend`_
+     - qte_top_eco
+     - mended reset units: first whole run failed antenna (4 nets), then
+       antenna repair in release 1.0's route stage and a new whole run
+     - not in yet
+     - not in yet
+     - not in yet
+     - not in yet
+     - not in yet
+     - not in yet
+     - not in yet
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -605,6 +647,7 @@ runs' size check and the reference build record.
 .. _release 2.2: 2026-12-23-release-2.2.rst
 .. _release 3.0: 2026-12-23-release-3.0.rst
 .. _release 4.0: 2026-12-23-release-4.0.rst
+.. _reset mend: 2026-12-24-reset-mend.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
