@@ -1016,3 +1016,25 @@ new: its outline is 2,237.76 x 332.64 um against release 2.2's 2,556.96 x
 378.00 um, so a chip that reuses release 3.0's partition views must take
 release 4.0's instead. The spare cells are laid out as in release 2.0: 182
 in 13 groups at the top and 154 in 11 groups in each partition.
+
+Mended reset units
+------------------
+
+Every release's top is built with the mended reset and link units from
+commit d62c666 on. At the pins the only change is the one the interface
+specification already stated: a reset pin that falls again soon after it
+rose takes effect at the specified edge (the core from edge k+37, the link
+from the 6th to 8th ``clk_mux`` edge), and a core reset that cuts an
+allocation handshake leaves ``mux_alloc_ready`` rising again on the 3rd or
+4th ``clk_mux`` edge after ``rst_core_n`` rises. Firmware needs no change.
+
+The tops of the delivered releases 1.1, 2.2, 3.0 and 4.0 are new layouts,
+so their GDS, netlists, parasitics and timing views are new and must be
+taken again from the hand-off. Their outlines, pins and pin order are each
+release's own, which the pin checks hold to the earlier releases'
+hand-off in the same build. The partitions are unchanged byte for byte.
+Release 1.0's top, on which release 1.1's ECO is made, now has four
+antenna diodes beside partition pins. The figures measured on the mended
+build are in the README's section Targets and results and in
+``runs/2026-12-24-reset-mend.rst``. The clock insertion delay at each
+corner was not measured again.

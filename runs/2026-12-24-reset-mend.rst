@@ -218,8 +218,8 @@ mended build (``make`` stages of ``make signoff``), after
 ``check-compact-partition`` was given sums of release 2.2's mended
 netlists (6e15b45), since the check held release 2.2's top netlist to
 its first record. Release 1.1's own checks ran once on its top before
-the antenna repair, all passing; after it, its port traces and pins
-passed again. Not run again on the mended build: release 1.0's and 2.0's
+the antenna repair, all passing; after it, its port traces, pins and own
+checks (``check-eco-own``) passed again. Not run again on the mended build: release 1.0's and 2.0's
 sign-off and own checks, the release bars, the power at the slow corner,
 release 4.0's power and clock breakdowns.
 
