@@ -169,6 +169,16 @@ their times are long. Excerpts are in ``2026-12-24-reset-mend/``.
      - +0.049 ns
      - 75.341 mW, goal 79.5 mW
 
+Release 1.1's second whole run, on the repaired top, took 4,534 s. Every
+check of the sign-off command passed (30), and the ECO's own goals failed::
+
+    FAIL  goals        12 of 14 items passed, 0 s
+            fail nets_rerouted: 2142 (at most 2000)
+            fail setup_slack_ns: 0.13213 (at least 0.65)
+
+Hold is +0.093 ns and power 89.954 mW. The worst paths were not read
+before this record was written, and both goals stand in ``tb/pending``.
+
 The partitions' figures equal their earlier records, as their layouts do.
 
 Release 1.1's first whole run on the mended top failed its antenna check::

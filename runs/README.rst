@@ -619,14 +619,15 @@ first column.
    * - `reset mend`_
      - qte_top_eco
      - mended reset units: first whole run failed antenna (4 nets), then
-       antenna repair in release 1.0's route stage and a new whole run
-     - not in yet
-     - not in yet
-     - not in yet
-     - not in yet
-     - not in yet
-     - not in yet
-     - not in yet
+       antenna repair in release 1.0's route stage and a new whole run,
+       every check passed, two of the ECO's goals failed
+     - +0.132
+     - 0
+     - +0.093
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 370,549
+     - 14,030 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
