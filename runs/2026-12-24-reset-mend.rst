@@ -121,7 +121,19 @@ Sign-off
 
 Whole runs, one at a time, with ``--record`` (``make signoff-LEVEL
 THREADS=8``), while the project's own checks and CI ran beside them, so
-their times are long. Excerpts are in ``2026-12-24-reset-mend/``.
+their times are long. Excerpts, the routed tops' pictures and the stage
+lists are in ``2026-12-24-reset-mend/``. Each stage list's header names
+the commit at the start of the list, and each line the commit checked out
+when that stage ended: the partitions ran at 4ff9982 to 45e7b9d, release
+2.2's top at 45e7b9d to e9d8cdb, release 3.0's at e9d8cdb to 97f368f and
+release 1.1's second run at 97f368f to 7ba5f3d. No commit inside a run
+changed RTL, constraints, a sign-off configuration or a layout that it
+read (the antenna repair and release 1.1's frozen table came before its
+second run).
+
+.. image:: 2026-12-24-reset-mend/qte_top_sp.png
+   :alt: Routed top of release 4.0 with the mended reset units
+   :width: 480
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +174,12 @@ their times are long. Excerpts are in ``2026-12-24-reset-mend/``.
      - +0.719 ns (+0.810)
      - +0.039 ns (+0.062)
      - 90.587 mW (90.417)
+   * - ``qte_top_eco``, second run
+     - FAIL, goals only (30 checks passed)
+     - 4,534 s
+     - +0.132 ns (+0.745)
+     - +0.093 ns (+0.033)
+     - 89.954 mW (89.731)
    * - ``qte_top_sp``, drc and lvs left out
      - 28 passed
      - about 20 minutes
@@ -229,9 +247,12 @@ mended build (``make`` stages of ``make signoff``), after
 netlists (6e15b45), since the check held release 2.2's top netlist to
 its first record. Release 1.1's own checks ran once on its top before
 the antenna repair, all passing; after it, its port traces, pins and own
-checks (``check-eco-own``) passed again. Not run again on the mended build: release 1.0's and 2.0's
-sign-off and own checks, the release bars, the power at the slow corner,
-release 4.0's power and clock breakdowns.
+checks (``check-eco-own``) passed again. Releases 2.2's and 3.0's power stages and clock reports
+ran again on their whole runs' activity: the block at the slow corner
+73.45 and 74.34 mW, and 90.14 and 91.19 mW typical with each partition
+instance's own activity. Not run again on the mended build: release 1.0's
+and 2.0's sign-off and own checks, the release bars, release 1.1's power
+at the slow corner, release 4.0's power and clock breakdowns.
 
 The duplicate finder lists only the new bench's port connections against
 the other benches' (six lines of instance ports).
