@@ -8,3 +8,11 @@
 proc take_netlist {path} {
     return [update_netlist $path]
 }
+
+# Repair on the routed wires with a setup slack to aim for. The router's
+# extraction in the session is nominal, so the aim carries the slow corner's
+# extra wire capacitance.
+proc repair_eco_routes {setup_margin hold_margin time_limit} {
+    repair_routed_timing -rounds 2 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args {-hold_missed_only} -route_args [list -droute_time_limit $time_limit]
+}
