@@ -59,8 +59,9 @@ puts "eco: [llength $locked] cells locked"
 # The new cone of the rate decision spans the receive registers of all four
 # partitions, so its cells are placed by timing rather than beside the first
 # pin that they meet. Repair aims past zero because the routed wires in the
-# crowded east strip come out longer than their estimates.
-set eco_setup_margin 0.3
+# crowded east strip come out longer than their estimates, by about 1.1 ns
+# on the decision's paths to the chosen registers.
+set eco_setup_margin 1.0
 global_placement -timing_driven
 detailed_placement
 estimate_parasitics -placement
@@ -72,9 +73,14 @@ write_stage eco_place
 
 # Routing of the changed nets, and repair on their extracted wires with the
 # other cells still locked
+# The session extracts at nominal capacitance, while the slow corner takes
+# 1.12 times that, which cost the decision's paths about 0.35 ns against
+# sign-off. Repair therefore aims at the ECO's setup goal of 0.65 ns plus
+# 0.45 ns.
+set eco_routed_margin 1.1
 global_route -end_incremental
 detailed_route -output_drc $out_dir/eco_drc.rpt -droute_time_limit $route_time_limit
-repair_on_routes $hold_margin $route_time_limit
+repair_eco_routes $eco_routed_margin $hold_margin $route_time_limit
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
