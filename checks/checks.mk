@@ -268,3 +268,23 @@ cell-classes:
 	done; exit $$status
 
 check-force:
+
+# The kit's DRC deck on release 4.0's top, where sign-off's decks check
+# does not end
+KIT_DRC_PARTS ?= 4
+KIT_DRC_GDS ?= $(BUILD)/sp/qte_top/final.gds
+.PHONY: check-kit-drc-sp-top check-kit-drc-selftest
+
+check-kit-drc-sp-top:
+	@$(call check_inputs,$(KIT_DRC_GDS))
+	@$(PYTHON) checks/kit_drc.py --gds $(KIT_DRC_GDS) --top qte_top \
+		--out $(CHECK_DIR)/kit_drc/sp_top --parts $(KIT_DRC_PARTS)
+
+# The same check on a Metal1 wire under the least width must fail.
+check-kit-drc-selftest:
+	@mkdir -p $(CHECK_DIR)/kit_drc_selftest
+	@$(PYTHON_EXE) tests/cases/drc_narrow_metal.py $(CHECK_DIR)/kit_drc_selftest/drc_narrow_metal.gds
+	@if $(PYTHON) checks/kit_drc.py --gds $(CHECK_DIR)/kit_drc_selftest/drc_narrow_metal.gds \
+		--top drc_narrow_metal --out $(CHECK_DIR)/kit_drc_selftest --parts 2; then \
+		echo "FAIL the kit's DRC check passed a Metal1 wire under the least width"; exit 1; \
+	else echo "PASS the kit's DRC check flags a Metal1 wire under the least width"; fi
