@@ -628,6 +628,17 @@ first column.
      - 0 (sign-off)
      - 370,549
      - 14,030 synthesized
+   * - `ECO aim`_
+     - qte_top_eco
+     - ECO repair aimed past the setup goal (3fecb9e), whole sign-off:
+       every check passed, the goal on nets routed again failed (2,152)
+     - +0.799
+     - 0
+     - +0.093
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 370,722
+     - 14,030 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -649,6 +660,7 @@ runs' size check and the reference build record.
 .. _release 3.0: 2026-12-23-release-3.0.rst
 .. _release 4.0: 2026-12-23-release-4.0.rst
 .. _reset mend: 2026-12-24-reset-mend.rst
+.. _ECO aim: 2026-12-24-eco-aim.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
