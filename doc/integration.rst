@@ -1036,5 +1036,30 @@ hand-off in the same build. The partitions are unchanged byte for byte.
 Release 1.0's top, on which release 1.1's ECO is made, now has four
 antenna diodes beside partition pins. The figures measured on the mended
 build are in the README's section Targets and results and in
-``runs/2026-12-24-reset-mend.rst``. The clock insertion delay at each
-corner was not measured again.
+``runs/2026-12-24-reset-mend.rst``.
+
+The new trees move the clock insertion delay. The table gives the mean
+arrival of the rising edge at each top's own registers, from the pin, as
+the sign-off runs of the mended tops measured it (release 1.1 in its run
+of commit 3fecb9e, releases 2.2 and 3.0 in their whole runs, release 4.0
+in its run without the decks check). The partitions' own latencies are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion delay (ns), slow, typical, fast
+     - ``clk_core``
+     - ``clk_mux``
+   * - Release 1.1
+     - 2.434, 1.555, 1.071
+     - 0.387, 0.246, 0.166
+   * - Release 2.2
+     - 2.756, 1.732, 1.157
+     - 0.699, 0.440, 0.297
+   * - Release 3.0
+     - 3.580, 2.236, 1.477
+     - 0.936, 0.601, 0.414
+   * - Release 4.0
+     - 3.274, 2.055, 1.368
+     - 0.806, 0.506, 0.342

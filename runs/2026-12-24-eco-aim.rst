@@ -120,6 +120,11 @@ antenna check of both levels.
 ``eco.png`` marks the cells that the ECO added, resized or moved: the
 rate decision's cone beside ``u_trial2`` in the east strip.
 
+``make eco-power-slow`` (sign-off's power and drop checks alone at the
+slow corner, 261 s) passed: 85.083 mW for the top with each partition at
+its typical 15.95 mW, so 85.083 - 4 x 15.95 + 4 x 13.17 = 73.96 mW for the
+block with the partitions at their slow figure (73.78 mW before the mend;
+the partition's layout is unchanged), and static drop 0.124%.
+
 The nets routed again stand in ``tb/pending`` with this figure and
-cause, so release 1.1 is not signed off. Its slow-corner power
-(``make eco-power-slow``) was not run again.
+cause, so release 1.1 is not signed off.
