@@ -15,11 +15,21 @@ report, or a time-out fails the check.
 
 import argparse
 import os
+import signal
 import subprocess
 import sys
 import xml.etree.ElementTree as ET
 from collections import Counter
 from pathlib import Path
+
+
+def stop(run, reason):
+    try:
+        os.killpg(run.pid, signal.SIGKILL)
+    except ProcessLookupError:
+        pass
+    print(f"KITDRC FAIL {reason}")
+    sys.exit(1)
 
 
 def main():
@@ -45,12 +55,15 @@ def main():
     command = [os.environ.get("PYTHON_EXE", sys.executable), str(deck), f"--path={gds}",
                f"--topcell={args.top}", f"--run_dir={run_dir}", f"--mp={args.parts}",
                "--disable_extra_rules", "--no_density"]
+    # The deck's worker processes outlive their parent, so the whole
+    # session goes on a time-out or a stop.
     with open(out / "deck.log", "w") as log:
+        run = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        signal.signal(signal.SIGTERM, lambda *_: stop(run, "stopped"))
         try:
-            run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+            run.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            print(f"KITDRC FAIL the deck ran past {args.timeout} s")
-            return 1
+            stop(run, f"the deck ran past {args.timeout} s")
 
     # The deck exits 1 on markers too, so its reports decide.
     reports = sorted(run_dir.glob("*.lyrdb"))
