@@ -628,6 +628,17 @@ first column.
      - 0 (sign-off)
      - 370,549
      - 14,030 synthesized
+   * - `decks again`_
+     - qte_top_sp
+     - sign-off's drc check alone, tried again: no verdict after 96
+       minutes, stopped; the kit's DRC deck outside sign-off in the record
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not judged
+     - 398,185
+     - 13,938 synthesized
    * - `ECO aim`_
      - qte_top_eco
      - ECO repair aimed past the setup goal (3fecb9e), whole sign-off:
@@ -661,6 +672,7 @@ runs' size check and the reference build record.
 .. _release 4.0: 2026-12-23-release-4.0.rst
 .. _reset mend: 2026-12-24-reset-mend.rst
 .. _ECO aim: 2026-12-24-eco-aim.rst
+.. _decks again: 2026-12-24-sp-decks.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
