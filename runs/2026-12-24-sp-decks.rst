@@ -46,4 +46,13 @@ with six, to finish sooner. The six ran out of memory after 19 minutes
 (17 GB and 13 GB for two of the filler tables) and the watchdog stopped
 the check, but the deck's workers of both runs went on. The check now
 stops the deck's whole process group. A third run with three tables at a
-time started at 17:13 UTC.
+time (commit 70920e2), from 17:13 UTC, finished two tables (Activ and the
+Schottky diode rules) with no marker, and the watchdog stopped it at
+17:26 with 1 GB of the machine's memory left, while the Activ and GatPoly
+filler tables ran. The check's own stop then ended every worker.
+
+So the kit's deck has no verdict on this top: two of its tables ran clean
+and the rest did not run. The filler tables alone need well over 10 GB
+each here, so the next run must take them one at a time, which at the
+tables' pace seen here (4 to 15 minutes each) takes some hours. Nothing
+stands in for LVS.
