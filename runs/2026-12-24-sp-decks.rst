@@ -26,7 +26,7 @@ machine, then release 1.1's whole sign-off run.
      - 53 minutes, then stopped by hand with no verdict
      - 3.3 GB, growing
 
-The run was stopped at 16:25 UTC to free the machine for the kit's deck.
+The run was stopped at 16:25 UTC (``2026-12-24-sp-decks/kit_drc.txt``) to free the machine for the kit's deck.
 The step behaves as it did in both earlier runs, one of which ran for over
 4 h 23 min and reached 35.8 GB. The row in ``tb/pending`` keeps its reason
 starting ``tool:``.
