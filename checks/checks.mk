@@ -53,6 +53,9 @@ OPTIONS_layout := $(CHECK_NETLIST_ihp)
 
 # $(call check_inputs,FILES) fails on the first file that is missing
 check_inputs = for file in $(1); do test -f $$file || { echo "FAIL no input $$file"; exit 1; }; done
+# $(call must_fail,COMMAND,CHECK,CASE): a self-test passes only when the
+# check fails on its bad case.
+must_fail = if $(1); then echo "FAIL $(2) passed $(3)"; exit 1; else echo "PASS $(2) flags $(3)"; fi
 
 # RTL identity between the kits, on the file lists and on the sums that each
 # synthesis recorded for its sources
@@ -238,10 +241,8 @@ check-antenna:
 check-antenna-selftest:
 	@mkdir -p $(CHECK_DIR)/antenna_selftest
 	@$(PYTHON_EXE) tests/cases/antenna_late_diode.py $(CHECK_DIR)/antenna_selftest/antenna_late_diode.gds
-	@if $(PYTHON) checks/antenna_strict.py --gds $(CHECK_DIR)/antenna_selftest/antenna_late_diode.gds \
-		--top antenna_late_diode --out $(CHECK_DIR)/antenna_selftest --threads 2; then \
-		echo "FAIL the stricter antenna check passed a diode that joins on Metal2"; exit 1; \
-	else echo "PASS the stricter antenna check flags a diode that joins on Metal2"; fi
+	@$(call must_fail,$(PYTHON) checks/antenna_strict.py --gds $(CHECK_DIR)/antenna_selftest/antenna_late_diode.gds \
+		--top antenna_late_diode --out $(CHECK_DIR)/antenna_selftest --threads 2,the stricter antenna check,a diode that joins on Metal2)
 
 # Placed cells of both levels by class, against their synthesized netlists
 # An earlier stage's database can be given as CELL_STAGE (place, cts,
@@ -284,7 +285,5 @@ check-kit-drc-sp-top:
 check-kit-drc-selftest:
 	@mkdir -p $(CHECK_DIR)/kit_drc_selftest
 	@$(PYTHON_EXE) tests/cases/drc_narrow_metal.py $(CHECK_DIR)/kit_drc_selftest/drc_narrow_metal.gds
-	@if $(PYTHON) checks/kit_drc.py --gds $(CHECK_DIR)/kit_drc_selftest/drc_narrow_metal.gds \
-		--top drc_narrow_metal --out $(CHECK_DIR)/kit_drc_selftest --parts 2; then \
-		echo "FAIL the kit's DRC check passed a Metal1 wire under the least width"; exit 1; \
-	else echo "PASS the kit's DRC check flags a Metal1 wire under the least width"; fi
+	@$(call must_fail,$(PYTHON) checks/kit_drc.py --gds $(CHECK_DIR)/kit_drc_selftest/drc_narrow_metal.gds \
+		--top drc_narrow_metal --out $(CHECK_DIR)/kit_drc_selftest --parts 2,the kit's DRC check,a Metal1 wire under the least width)

@@ -32,8 +32,12 @@ the margin of 0.3 ns that placed repair aimed at.
 
 Fix (3fecb9e, with the router's hook in 6d7b6df): placed repair aims at
 1.0 ns, and routed repair at 1.1 ns, which is the goal of 0.65 ns plus the
-0.45 ns that the nominal extraction leaves out on these paths. One trial
-with only the placed margin raised gave +0.35 ns; with both, +0.80 ns.
+0.45 ns that the nominal extraction leaves out on these paths. Trials on
+the stage script of 03af6c5 at 4 threads, not committed, read on the
+stage's own SPEF at the slow corner: with only the placed margin raised,
++0.35 ns; with both, +0.80 ns. A routed repair on an extraction that
+carried the slow corner's capacitance could not run in the router's
+repair, so the margin carries it instead.
 
 Nets routed again
 -----------------
