@@ -273,13 +273,14 @@ check-force:
 # The kit's DRC deck on release 4.0's top, where sign-off's decks check
 # does not end
 KIT_DRC_PARTS ?= 4
+KIT_DRC_TIMEOUT ?= 10800
 KIT_DRC_GDS ?= $(BUILD)/sp/qte_top/final.gds
 .PHONY: check-kit-drc-sp-top check-kit-drc-selftest
 
 check-kit-drc-sp-top:
 	@$(call check_inputs,$(KIT_DRC_GDS))
 	@$(PYTHON) checks/kit_drc.py --gds $(KIT_DRC_GDS) --top qte_top \
-		--out $(CHECK_DIR)/kit_drc/sp_top --parts $(KIT_DRC_PARTS)
+		--out $(CHECK_DIR)/kit_drc/sp_top --parts $(KIT_DRC_PARTS) --timeout $(KIT_DRC_TIMEOUT)
 
 # The same check on a Metal1 wire under the least width must fail.
 check-kit-drc-selftest:
