@@ -49,9 +49,13 @@ about 390 nets that the change does not touch, to remove the overflow of
 about 280 tracks that the changed nets leave in the east strip (counted by
 the router's log and by comparing the nets' wiring in both DEFs).
 
-Four trials, each a change to the stage script of 3fecb9e run at 3
-threads and not committed, aimed at those moved nets. None lowered the
-count, so the goal stays missed.
+Five trials, each a change to the stage script of 3fecb9e run at 3
+threads and not committed, aimed at those moved nets. The first four
+changed the incremental route. The fifth placed the new cells with
+congestion-driven spreading as well as timing, to keep them out of the
+overflowing gcells of the east strip; the placer's congestion estimate
+stayed under its threshold for spreading, so the placement, and every net,
+came out the same. None lowered the count, so the goal stays missed.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +78,9 @@ count, so the goal stays missed.
    * - No rounds to remove overflow
      - 525
      - +0.834 ns
+   * - New cells placed for congestion as well as timing
+     - 391 (same placement and wiring)
+     - +0.799 ns
 
 Whole run
 ---------
