@@ -274,13 +274,15 @@ check-force:
 # does not end
 KIT_DRC_PARTS ?= 4
 KIT_DRC_TIMEOUT ?= 10800
+KIT_DRC_THREADS ?= 2
 KIT_DRC_GDS ?= $(BUILD)/sp/qte_top/final.gds
 .PHONY: check-kit-drc-sp-top check-kit-drc-selftest
 
 check-kit-drc-sp-top:
 	@$(call check_inputs,$(KIT_DRC_GDS))
 	@$(PYTHON) checks/kit_drc.py --gds $(KIT_DRC_GDS) --top qte_top \
-		--out $(CHECK_DIR)/kit_drc/sp_top --parts $(KIT_DRC_PARTS) --timeout $(KIT_DRC_TIMEOUT)
+		--out $(CHECK_DIR)/kit_drc/sp_top --parts $(KIT_DRC_PARTS) --timeout $(KIT_DRC_TIMEOUT) \
+		--threads $(KIT_DRC_THREADS)
 
 # The same check on a Metal1 wire under the least width must fail.
 check-kit-drc-selftest:

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--parts", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=10800)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     deck = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py"
@@ -52,9 +53,12 @@ def main():
     for old in run_dir.glob("*.lyrdb"):
         old.unlink()
 
+    # Tables over a large die run in tiles, one thread a tile, and each
+    # thread holds its tile flat: with a thread for every core the Activ
+    # filler table alone passed 30 GB on release 4.0's top.
     command = [os.environ.get("PYTHON_EXE", sys.executable), str(deck), f"--path={gds}",
                f"--topcell={args.top}", f"--run_dir={run_dir}", f"--mp={args.parts}",
-               "--disable_extra_rules", "--no_density"]
+               f"--density_thr={args.threads}", "--disable_extra_rules", "--no_density"]
     # The deck's worker processes outlive their parent, so the whole
     # session goes on a time-out or a stop.
     with open(out / "deck.log", "w") as log:
