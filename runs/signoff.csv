@@ -1,20 +1,20 @@
 name,figure,value
 qte_top,bench_cycles_per_mb,192
 qte_top,bench_latency_cycles,224
-qte_top,cell_area_um2,359039
+qte_top,cell_area_um2,363025
 qte_top,core_area_um2,5.60971e+06
 qte_top,die_area_um2,5.69125e+06
 qte_top,die_aspect,1.59964
-qte_top,excepted_endpoints,1971
+qte_top,excepted_endpoints,1981
 qte_top,exceptions,9
-qte_top,hold_slack_ns,0.029982
+qte_top,hold_slack_ns,0.056747
 qte_top,max_delays_ns,58.695
 qte_top,period_ns,8.695
-qte_top,power_mw,89.7147
-qte_top,setup_slack_ns,1.24694
-qte_top,synth_cells,13444
-qte_top,timed_endpoints,17338
-qte_top,wire_length_um,1.65361e+06
+qte_top,power_mw,89.93
+qte_top,setup_slack_ns,1.46925
+qte_top,synth_cells,13408
+qte_top,timed_endpoints,17344
+qte_top,wire_length_um,1.64686e+06
 qte_top_135,bench_bounds_checked,91464
 qte_top_135,bench_choices_checked,240
 qte_top_135,bench_cycles_per_mb,192
