@@ -1,5 +1,5 @@
 Release 1.1's ECO on the mended top: repair aimed past the setup goal
-===================================================================
+=====================================================================
 
 Release 1.1's ECO on the mended release 1.0 top passed every check of the
 sign-off command but missed two of its own goals (``runs/2026-12-24-reset-mend.rst``):

@@ -650,6 +650,80 @@ first column.
      - 0 (sign-off)
      - 370,722
      - 14,030 synthesized
+   * - `mended sign-offs`_
+     - qte_top
+     - release 1.0's mended top, whole sign-off (bc4562a):
+       every check passed (30)
+     - +1.469
+     - 0
+     - +0.057
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 363,025
+     - 13,408 synthesized
+   * - `mended sign-offs`_
+     - qte_top_lp
+     - release bars (81c0e58): every check passed (31)
+     - +0.778
+     - 0
+     - +0.097
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 398,948
+     - 13,938 synthesized
+   * - `mended sign-offs`_
+     - qte_top_compact
+     - release bars (81c0e58): every check passed (31)
+     - +0.719
+     - 0
+     - +0.039
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 403,247
+     - 13,938 synthesized
+   * - `mended sign-offs`_
+     - qte_trial_lp
+     - release bars (81c0e58): every check passed (30)
+     - +0.695
+     - 0
+     - +0.057
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 192,671
+     - 9,164 synthesized
+   * - `mended sign-offs`_
+     - qte_trial
+     - release bars (81c0e58): every check passed (30)
+     - +1.613
+     - 0
+     - +0.080
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 191,838
+     - 9,107 synthesized
+   * - `mended sign-offs`_
+     - qte_trial_sp
+     - release bars (81c0e58), their first run on this
+       level: every check passed (30)
+     - +1.055
+     - 0
+     - +0.096
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 236,351
+     - 11,165 synthesized
+   * - `mended sign-offs`_
+     - qte_top_sp
+     - kit's DRC deck outside sign-off, tables at two
+       threads: three more tables clean, filler tables unfinished
+       after 78 and 102 minutes, stopped; no verdict
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 in 3 tables, rest not run
+     - 398,185
+     - 13,938 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -673,6 +747,7 @@ runs' size check and the reference build record.
 .. _reset mend: 2026-12-24-reset-mend.rst
 .. _ECO aim: 2026-12-24-eco-aim.rst
 .. _decks again: 2026-12-24-sp-decks.rst
+.. _mended sign-offs: 2026-12-24-mended-signoffs.rst
 
 The project's own checks on the frozen design are in `project checks`_.
 
