@@ -44,6 +44,10 @@ Release 1.0's top
      - 13,444
      - 13,408
 
+.. image:: 2026-12-24-mended-signoffs/qte_top.png
+   :alt: Routed top of release 1.0 with the mended reset units and the antenna repair
+   :width: 480
+
 The mutant draw moved with the mended RTL, as it did for release 1.1's
 top, and its survivors are release 1.1's: 2, 23, 94, 101 and 109. They
 stand in ``tb/pending`` under ``qte_top``.
@@ -117,7 +121,7 @@ Release 4.0's power and clock breakdowns
 
 ``make sp-power``, ``sp-power-units`` and ``sp-clock-report`` with
 ``SP_TOP_SIGNOFF`` set to the mended top's recorded run (drc and lvs left
-out, reset mend record), at 4 threads, 1,305 s in all
+out, reset mend record), at commit af8a7e6 and 4 threads, 1,305 s in all
 (``2026-12-24-mended-signoffs/sp-power-clock.txt``). Release 3.0's figures
 are from its record.
 

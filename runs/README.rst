@@ -650,6 +650,18 @@ first column.
      - 0 (sign-off)
      - 370,722
      - 14,030 synthesized
+   * - `ECO aim`_
+     - qte_top_eco
+     - fifth trial on nets routed again (stage script of 3fecb9e, 3
+       threads, not committed): new cells placed for congestion too, the
+       same placement, 391 untouched nets moved as before
+     - +0.799 (stage's SPEF)
+     - 0
+     - +0.093
+     - not counted
+     - 0 (router)
+     - not measured
+     - 14,030 synthesized
    * - `mended sign-offs`_
      - qte_top
      - release 1.0's mended top, whole sign-off (bc4562a):
