@@ -1020,8 +1020,8 @@ in 13 groups at the top and 154 in 11 groups in each partition.
 Mended reset units
 ------------------
 
-Every release's top is built with the mended reset and link units from
-commit d62c666 on. At the pins the only change is the one the interface
+Every delivered release's top is built with the mended reset and link
+units from commit d62c666 on. At the pins the only change is the one the interface
 specification already stated: a reset pin that falls again soon after it
 rose takes effect at the specified edge (the core from edge k+37, the link
 from the 6th to 8th ``clk_mux`` edge), and a core reset that cuts an
@@ -1033,8 +1033,8 @@ so their GDS, netlists, parasitics and timing views are new and must be
 taken again from the hand-off. Their outlines, pins and pin order are each
 release's own, which the pin checks hold to the earlier releases'
 hand-off in the same build. The partitions are unchanged byte for byte.
-Release 1.0's top, on which release 1.1's ECO is made, now has four
-antenna diodes beside partition pins. The figures measured on the mended
+Release 1.0's top, on which release 1.1's ECO is made, has four antenna
+diodes beside partition pins. The figures measured on the mended
 build are in the README's section Targets and results and in
 ``runs/2026-12-24-reset-mend.rst``.
 
