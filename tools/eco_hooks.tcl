@@ -16,3 +16,14 @@ proc repair_eco_routes {setup_margin hold_margin time_limit} {
     repair_routed_timing -rounds 2 -setup_margin $setup_margin -hold_margin $hold_margin \
         -hold_args {-hold_missed_only} -route_args [list -droute_time_limit $time_limit]
 }
+
+# Partial placement blockages over regions given in microns, each capping
+# the density of cells inside it; returns them, so that the caller can take
+# them away again once the new cells are placed.
+proc hold_off_regions {regions density} {
+    set held {}
+    foreach region $regions {
+        lappend held [create_blockage -region $region -max_density $density]
+    }
+    return $held
+}
