@@ -54,13 +54,23 @@ eco-synth: $(ECO_TOP)/synth.v $(ECO_DIR)/ref_sky130/synth.v
 $(ECO_TOP)/scan.v: $(BUILD)/qte_top/final.v $(ECO_TOP)/synth.v flow/eco_scan_netlist.py
 	$(PYTHON) flow/eco_scan_netlist.py $(BUILD)/qte_top/final.v $(ECO_TOP)/synth.v $@
 
+# Tiles of the released top where signal wires take over a quarter of
+# Metal2's tracks or 30% of Metal3's, which the ECO keeps its new cells out
+# of (flow/eco.tcl, section Tiles under dense wiring)
+ECO_WIRING_ARGS := --tile 10 --limit Metal2=0.25 --limit Metal3=0.30
+$(ECO_TOP)/wired_tiles.tcl: $(BUILD)/qte_top/final.def flow/eco_wiring_map.py flow/eco.mk
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_wiring_map.py $< $(PLATFORM_DIR)/lef/sg13g2_tech.lef $@ $(ECO_WIRING_ARGS)
+
 # The ECO stage on the released top's database
 ECO_HOOKS := tools/eco_hooks.tcl
 eco_env = $(call layout_env,qte_top) OUT_DIR=$(ECO_TOP) ECO_START=$(BUILD)/qte_top/final.odb \
-	ECO_NETLIST=$(ECO_TOP)/scan.v ECO_HOOKS=$(ECO_HOOKS)
+	ECO_NETLIST=$(ECO_TOP)/scan.v ECO_HOOKS=$(ECO_HOOKS) ECO_WIRED_TILES=$(ECO_TOP)/wired_tiles.tcl
 
-$(ECO_TOP)/eco.digest: $(BUILD)/qte_top/final.odb $(ECO_TOP)/scan.v $(partition_lef) $(partition_libs) FORCE
-	$(call digest,$(BUILD)/qte_top/final.odb $(ECO_TOP)/scan.v $(partition_lef) $(partition_libs) \
+$(ECO_TOP)/eco.digest: $(BUILD)/qte_top/final.odb $(ECO_TOP)/scan.v $(ECO_TOP)/wired_tiles.tcl \
+		$(partition_lef) $(partition_libs) FORCE
+	$(call digest,$(BUILD)/qte_top/final.odb $(ECO_TOP)/scan.v $(ECO_TOP)/wired_tiles.tcl \
+		$(partition_lef) $(partition_libs) \
 		$(BUILD)/qte_trial/final.gds flow/eco.tcl $(ECO_HOOKS) $(common_qte_top),$(TOOL_VERSIONS) $(LAYOUT_THREADS) \
 		$(CELL_DIR) $(SRAM_DIR))
 

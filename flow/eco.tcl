@@ -56,6 +56,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] cells locked"
 
+# Tiles under dense wiring
+# A new cell's pins are reached through Metal2 and Metal3. Where the
+# released wires already take much of those layers over the free sites,
+# the incremental global route takes off the wires that pass over a new
+# cell, and they are routed again. Partial blockages over those tiles
+# (ECO_WIRED_TILES, from flow/eco_wiring_map.py) cap their density below
+# what the locked cells already take, so that the placer puts the new
+# cells where the layers above have room. They go again before the
+# placement is checked.
+source $::env(ECO_WIRED_TILES)
+set eco_tile_density 0.5
+set held_tiles [hold_off_regions $eco_wired_tiles $eco_tile_density]
+puts "eco: [llength $held_tiles] blockages over densely wired tiles"
+
 # The new cone of the rate decision spans the receive registers of all four
 # partitions, so its cells are placed by timing rather than beside the first
 # pin that they meet. Repair aims past zero because the routed wires in the
@@ -68,6 +82,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
+foreach blockage $held_tiles {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 write_stage eco_place
 
