@@ -107,10 +107,11 @@ eco-handoff: eco $(ECO_DIR)/ref_sky130/synth.v
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 
 # Pins, pin order and outline of release 1.1 must be those of release 1.0.
-check-eco-handoff-pins:
+# Both hand-off checks build the views from the present ECO database first.
+check-eco-handoff-pins: eco-handoff
 	@$(PYTHON) checks/handoff_pins.py $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) qte_top
 
-check-eco-handoff-timing:
+check-eco-handoff-timing: eco-handoff
 	$(MAKE) --no-print-directory check-handoff-timing $(ECO_HANDOFF_VARS)
 
 # Port checks of release 1.1: the sky130 reference from the patched RTL
