@@ -736,6 +736,31 @@ first column.
      - 0 in 3 tables, rest not run
      - 398,185
      - 13,938 synthesized
+   * - `ECO wiring`_
+     - qte_top_eco
+     - eighteen trials on nets routed again (stage script of 3fecb9e,
+       3 threads, not committed): do-not-touch marks, layer ranges,
+       routability-driven placement, blockages over crowded tiles; the
+       blockages alone moved 100 untouched nets (1,819 in all)
+     - +0.891 (stage's SPEF)
+     - 0
+     - +0.093
+     - not counted
+     - 0 (router)
+     - not measured
+     - 14,030 synthesized
+   * - `ECO wiring`_
+     - qte_top_eco
+     - new cells kept out of tiles with crowded Metal2 and Metal3
+       (980764a), whole sign-off: every check passed (31), 1,813 nets
+       routed again
+     - +0.891
+     - 0
+     - +0.093
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 370,339
+     - 14,030 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -758,6 +783,7 @@ runs' size check and the reference build record.
 .. _release 4.0: 2026-12-23-release-4.0.rst
 .. _reset mend: 2026-12-24-reset-mend.rst
 .. _ECO aim: 2026-12-24-eco-aim.rst
+.. _ECO wiring: 2026-12-25-eco-wiring.rst
 .. _decks again: 2026-12-24-sp-decks.rst
 .. _mended sign-offs: 2026-12-24-mended-signoffs.rst
 

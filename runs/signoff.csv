@@ -75,20 +75,20 @@ qte_top_eco,bench_bounds_checked,91464
 qte_top_eco,bench_choices_checked,240
 qte_top_eco,bench_cycles_per_mb,192
 qte_top_eco,bench_latency_cycles,224
-qte_top_eco,cell_area_um2,370722
+qte_top_eco,cell_area_um2,370339
 qte_top_eco,core_area_um2,5.60971e+06
 qte_top_eco,die_area_um2,5.69125e+06
 qte_top_eco,die_aspect,1.59964
 qte_top_eco,excepted_endpoints,1981
 qte_top_eco,exceptions,9
-qte_top_eco,hold_slack_ns,0.092826
+qte_top_eco,hold_slack_ns,0.093417
 qte_top_eco,max_delays_ns,58.695
 qte_top_eco,period_ns,8.695
-qte_top_eco,power_mw,89.9543
-qte_top_eco,setup_slack_ns,0.799151
+qte_top_eco,power_mw,89.9487
+qte_top_eco,setup_slack_ns,0.891148
 qte_top_eco,synth_cells,14030
 qte_top_eco,timed_endpoints,17344
-qte_top_eco,wire_length_um,1.71573e+06
+qte_top_eco,wire_length_um,1.73057e+06
 qte_top_lp,bench_bounds_checked,91464
 qte_top_lp,bench_choices_checked,240
 qte_top_lp,bench_cycles_per_mb,192
