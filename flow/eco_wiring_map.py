@@ -99,8 +99,7 @@ def read_def(path, layers):
                 joined = ' '.join(text)
                 start = joined.find('+ ROUTED')
                 if start >= 0:
-                    yield_segments = segments(joined[start:], layers)
-                    for segment in yield_segments:
+                    for segment in segments(joined[start:], layers):
                         usage[segment] += 1
                 text = []
     if units is None or die is None or not saw_nets:
