@@ -195,6 +195,21 @@ prerequisites::
 decision's cone beside ``u_trial2`` in the east strip, and cells spread
 along the east and west strips.
 
+Release bars
+------------
+
+``signoff run signoff/qte_top_eco.toml -j 8 --release`` with its own
+output folder, on the same build right after the whole run, 3,569 s
+(``2026-12-25-eco-wiring/qte_top_eco-release.txt``)::
+
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS qte_top_eco: 32 passed; not applicable: rebuilt, faults
+
+The mutant survivors are the five in ``tb/pending`` (2, 23, 94, 101, 109).
+This is the first run of the release bars on release 1.1's top since the
+reset mend.
+
 Own checks
 ----------
 

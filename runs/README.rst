@@ -761,6 +761,27 @@ first column.
      - 0 (sign-off)
      - 370,339
      - 14,030 synthesized
+   * - `ECO wiring`_
+     - qte_top_eco
+     - release bars on the same build: every check passed (32)
+     - +0.891
+     - 0
+     - +0.093
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 370,339
+     - 14,030 synthesized
+   * - `ECO wiring`_
+     - qte_top_sp
+     - sign-off's decks check alone, tried again beside the ECO's runs:
+       first step not ended after 116 minutes at 29.5 GB, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not judged
+     - 398,185
+     - 13,938 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
