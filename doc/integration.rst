@@ -1041,7 +1041,7 @@ build are in the README's section Targets and results and in
 The new trees move the clock insertion delay. The table gives the mean
 arrival of the rising edge at each top's own registers, from the pin, as
 the sign-off runs of the mended tops measured it (release 1.1 in its run
-of commit 3fecb9e, releases 2.2 and 3.0 in their whole runs, release 4.0
+of commit 980764a, releases 2.2 and 3.0 in their whole runs, release 4.0
 in its run without the decks check). The partitions' own latencies are
 unchanged.
 
@@ -1052,7 +1052,7 @@ unchanged.
      - ``clk_core``
      - ``clk_mux``
    * - Release 1.1
-     - 2.434, 1.555, 1.071
+     - 2.435, 1.556, 1.071
      - 0.387, 0.246, 0.166
    * - Release 2.2
      - 2.756, 1.732, 1.157
