@@ -24,7 +24,7 @@ above them. The overflow that the changed nets left in the east strip
 With the route alone changed, the count does not fall: earlier trials
 left the route's capacity alone, accepted overflow, routed the changed
 nets without capacity limits or took away the overflow rounds, and moved
-391 to 604 nets. Two more trials in this session held the wired nets
+391 to 604 nets. Two more trials held the wired nets
 with the router's do-not-touch mark (the incremental global route takes
 their wires off all the same: 393), and two gave the changed nets only
 the upper layers (618 and 853, with more overflow and setup down to

@@ -782,6 +782,29 @@ first column.
      - not judged
      - 398,185
      - 13,938 synthesized
+   * - `release 2.0 mended`_
+     - qte_trial_135
+     - whole sign-off of the mended build (layout as before): every check
+       passed (29), figures unchanged
+     - +0.690
+     - 0
+     - +0.067
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 193,098
+     - 9,164 synthesized
+   * - `release 2.0 mended`_
+     - qte_top_135
+     - whole sign-off of the top laid out from the mended RTL: electrical
+       failed (one SRAM output 64.37 fF over 64 at the slow corner), every
+       other check passed
+     - +0.481
+     - 0
+     - +0.061
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 372,741
+     - 14,137 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -805,6 +828,7 @@ runs' size check and the reference build record.
 .. _reset mend: 2026-12-24-reset-mend.rst
 .. _ECO aim: 2026-12-24-eco-aim.rst
 .. _ECO wiring: 2026-12-25-eco-wiring.rst
+.. _release 2.0 mended: 2026-12-25-release-2.0-mended.rst
 .. _decks again: 2026-12-24-sp-decks.rst
 .. _mended sign-offs: 2026-12-24-mended-signoffs.rst
 

@@ -19,20 +19,20 @@ qte_top_135,bench_bounds_checked,91464
 qte_top_135,bench_choices_checked,240
 qte_top_135,bench_cycles_per_mb,192
 qte_top_135,bench_latency_cycles,224
-qte_top_135,cell_area_um2,372739
+qte_top_135,cell_area_um2,372741
 qte_top_135,core_area_um2,5.60971e+06
 qte_top_135,die_area_um2,5.69125e+06
 qte_top_135,die_aspect,1.59964
-qte_top_135,excepted_endpoints,1973
+qte_top_135,excepted_endpoints,1981
 qte_top_135,exceptions,9
-qte_top_135,hold_slack_ns,0.077839
+qte_top_135,hold_slack_ns,0.060759
 qte_top_135,max_delays_ns,57.407
 qte_top_135,period_ns,7.407
-qte_top_135,power_mw,105.452
-qte_top_135,setup_slack_ns,0.182498
-qte_top_135,synth_cells,14113
-qte_top_135,timed_endpoints,17365
-qte_top_135,wire_length_um,1.77099e+06
+qte_top_135,power_mw,105.399
+qte_top_135,setup_slack_ns,0.481041
+qte_top_135,synth_cells,14137
+qte_top_135,timed_endpoints,17370
+qte_top_135,wire_length_um,1.73627e+06
 qte_top_135_eco,bench_bounds_checked,91464
 qte_top_135_eco,bench_choices_checked,240
 qte_top_135_eco,bench_cycles_per_mb,192
