@@ -213,11 +213,12 @@ reset mend.
 Own checks
 ----------
 
-``make eco-checks THREADS=4`` (2,761 s) passed on the same build: the
-patched bench on release 1.1's RTL and on release 1.0's, RTL identity,
-port traces of the sky130, IHP, RTL and layout builds in every run,
-four-state simulation, scan shift, flat timing (func slow setup +0.891 ns,
-func fast hold +0.080 ns) and the stricter antenna check of both levels.
+``make eco-checks THREADS=4`` at commit 980764a (2,761 s) passed on the
+same build: the patched bench on release 1.1's RTL and on release 1.0's,
+RTL identity, port traces of the sky130, IHP, RTL and layout builds in
+every run, four-state simulation, scan shift, flat timing (func slow setup
++0.891 ns, func fast hold +0.080 ns) and the stricter antenna check of
+both levels.
 
 The hand-off checks in that target read the hand-off folder as it stood,
 which still held views of an earlier ECO database: its timing check read
@@ -231,11 +232,11 @@ the views time at +0.891 ns of setup at the slow corner and +0.093 ns of
 hold at the fast one, within 0.5 ps of the project's own timing
 (``2026-12-25-eco-wiring/handoff.txt``).
 
-``make eco-power-slow THREADS=4`` (sign-off's power and drop checks alone
-at the slow corner, 300 s) passed: 85.078 mW for the top with each
-partition at its typical 15.95 mW, so 85.078 - 4 x 15.95 + 4 x 13.17 =
-73.96 mW for the block with the partitions at their slow figure (73.96 mW
-on the ECO of 3fecb9e too), and static drop 0.124%.
+``make eco-power-slow THREADS=4`` at commit 6d75d23 (sign-off's power and
+drop checks alone at the slow corner, 300 s) passed: 85.078 mW for the top
+with each partition at its typical 15.95 mW, so 85.078 - 4 x 15.95 + 4 x
+13.17 = 73.96 mW for the block with the partitions at their slow figure
+(73.96 mW on the ECO of 3fecb9e too), and static drop 0.124%.
 
 Release 4.0's top: decks check tried again
 -------------------------------------------

@@ -31,8 +31,9 @@ with ``--record`` (``2026-12-25-release-2.0-mended/qte_top_135.txt``)::
     PASS  drc          3 of 3 items passed, 4858 s
     SIGNOFF FAIL qte_top_135 (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
 
-Every other check passed. The recorded figures, against the first release
-2.0 run's:
+Every other check passed. ``qte_top_135.png`` in the same folder is the
+routed top as judged (the build's picture of its final stage). The
+recorded figures, against the first release 2.0 run's:
 
 .. list-table::
    :header-rows: 1

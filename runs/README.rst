@@ -763,7 +763,8 @@ first column.
      - 14,030 synthesized
    * - `ECO wiring`_
      - qte_top_eco
-     - release bars on the same build: every check passed (32)
+     - release bars on the same build (run at 6d75d23, layout of
+       980764a): every check passed (32)
      - +0.891
      - 0
      - +0.093
@@ -773,8 +774,9 @@ first column.
      - 14,030 synthesized
    * - `ECO wiring`_
      - qte_top_sp
-     - sign-off's decks check alone, tried again beside the ECO's runs:
-       first step not ended after 116 minutes at 29.5 GB, stopped
+     - sign-off's decks check alone on the reset mend's build, tried
+       again beside the ECO's runs (85d76ef): first step not ended after
+       116 minutes at 29.5 GB, stopped
      - not timed
      - not timed
      - not timed
@@ -784,8 +786,8 @@ first column.
      - 13,938 synthesized
    * - `release 2.0 mended`_
      - qte_trial_135
-     - whole sign-off of the mended build (layout as before): every check
-       passed (29), figures unchanged
+     - whole sign-off of the reset mend's build (layout as before, run at
+       693e370): every check passed (29), figures unchanged
      - +0.690
      - 0
      - +0.067
@@ -795,9 +797,9 @@ first column.
      - 9,164 synthesized
    * - `release 2.0 mended`_
      - qte_top_135
-     - whole sign-off of the top laid out from the mended RTL: electrical
-       failed (one SRAM output 64.37 fF over 64 at the slow corner), every
-       other check passed
+     - whole sign-off of the top laid out from the mended RTL (run at
+       0bf01cb): electrical failed (one SRAM output at 64.37 fF against
+       64 fF at the slow corner), every other check passed
      - +0.481
      - 0
      - +0.061
