@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/route.odb
+# The routed database, or that of a repair stage after it
+set input route
+if {[info exists ::env(FINAL_INPUT)]} {
+    set input $::env(FINAL_INPUT)
+}
+read_db $out_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_layers

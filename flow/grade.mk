@@ -69,7 +69,8 @@ RELEASED_TOP := $(ECO_TOP)/final.def
 grade_env = LEVEL=$(1)_135 OUT_DIR=$(GRADE_DIR)/$(1) NETLIST=$(GRADE_DIR)/$(1)/synth.v \
 	SDC=constraints/$(1)_135.func.sdc BLOCK_DIR=$(GRADE_DIR) THREADS=$(LAYOUT_THREADS) \
 	CELL_DIR=$(CELL_DIR) SRAM_DIR=$(SRAM_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	ROUTER_HOOKS=$(ROUTER_HOOKS) RELEASED_TOP=$(RELEASED_TOP)
+	ROUTER_HOOKS=$(ROUTER_HOOKS) RELEASED_TOP=$(RELEASED_TOP) \
+	$(if $(FINAL_INPUT_$(1)),FINAL_INPUT=$(FINAL_INPUT_$(1)))
 
 common_qte_trial_135 := flow/setup.tcl $(ROUTER_HOOKS) flow/outline.tcl flow/trial/settings.tcl \
 	flow/trial_135/settings.tcl constraints/qte_trial.sdc constraints/qte_trial_135.func.sdc
@@ -148,7 +149,14 @@ $(eval $(call grade_stage,qte_top,place,$(GRADE_DIR)/qte_top/floorplan.odb $(gra
 $(eval $(call grade_stage,qte_top,cts,$(GRADE_DIR)/qte_top/place.odb,flow/cts.tcl))
 $(eval $(call grade_stage,qte_top,groute,$(GRADE_DIR)/qte_top/cts.odb,flow/groute.tcl))
 $(eval $(call grade_route_stage,qte_top))
-$(eval $(call grade_stage,qte_top,final,$(GRADE_DIR)/qte_top/route.odb $(GRADE_DIR)/qte_trial/final.gds,flow/final.tcl))
+
+# The SRAM outputs' loads on the routed wires, then fill and GDS
+# Repair before routing left an output of the VBV SRAM over its limit on
+# the routed wires, so the top moves the buffer of such an output beside
+# its pin before the final stage.
+FINAL_INPUT_qte_top := loads
+$(eval $(call grade_stage,qte_top,loads,$(GRADE_DIR)/qte_top/route.odb,flow/sram_output_loads.tcl))
+$(eval $(call grade_stage,qte_top,final,$(GRADE_DIR)/qte_top/loads.odb $(GRADE_DIR)/qte_trial/final.gds,flow/final.tcl))
 
 $(GRADE_DIR)/%/place.v: $(GRADE_DIR)/%/place.odb
 	@test -f $@
