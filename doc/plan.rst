@@ -447,11 +447,22 @@ The read path slack is 8.695 + a - 1.05 t\ :sub:`CO` - 0.05 (wire) - 0.34
 buffers that is 8.695 + 0.8 - 6.95 - 0.05 - 0.34 - 0.26 - 0.05 = 1.85 ns.
 At the SRAM inputs the advance leaves 8.695 - 0.8 - 0.39 - 0.45 - 0.26 -
 0.05 = 6.75 ns for logic and wire ahead of a control pin, which no planned
-path comes near. Every SRAM output goes straight into a register placed
-within about 100 um of its DOUT pin, with no logic between, because 6.6 ns
-of the 8.695 ns period is spent inside the two-port macro. The DOUT pins
-spread over the whole width of a macro (from 19 to 666 um on the two-port
-one), so these registers are spread along the pin edge too.
+path comes near. Each level buffer output goes straight into a register
+placed within about 100 um of its DOUT pin, with no logic between, because
+6.6 ns of the 8.695 ns period is spent inside the two-port macro. The DOUT
+pins spread over the whole width of a macro (from 19 to 666 um on the
+two-port one), so these registers are spread along the pin edge too. The
+partitions keep this in every release, with at most 84 um of wire from a
+DOUT pin.
+
+The top's single-port SRAMs give their data 5.2 ns after the clock, and
+no constraint holds their registers at the pins, so placement pulls some
+of them toward their loads. In the routed tops of every release (the final
+DEFs of the development build at commit 4286c73), up to 40 of the VBV
+SRAM's 64 outputs drive more than 100 um of wire, up to 238 um, often
+through a buffer that repair added for the load. Sign-off's timing and
+electrical checks judge these paths, and they pass. The 135 MHz grade's
+top needs the routed repair described in its section for one of them.
 
 Port budgets
 ------------
@@ -1277,6 +1288,13 @@ The grade uses the released layout scripts, with these changes:
   of release 1.1's routed DEF, instead of placing its pins.
 * Both levels carry spare cells (below), put in at the end of the
   floorplan.
+* After routing, the top checks the load of every SRAM output on its
+  extracted wires. An output above 90% of its 64 fF limit at the slow
+  corner gets its buffer moved beside the pin, and only the two nets of
+  that buffer are routed again (``flow/sram_output_loads.tcl``). On the
+  top laid out from the mended reset units, repair before routing had
+  left the VBV SRAM's bit 31 driving 234 um of Metal3 beside the SRAM's
+  output bus, 64.2 fF, and the stage brought it to 6.1 fF.
 
 Everything else, from the SRAM places and the power grid to the clock
 tree, repair and routing settings, is the released levels'. At the first

@@ -75,14 +75,15 @@ Cause, read from the routed database: the VBV SRAM's data output bit 31
 (net ``_00552_``) drives one buffer, ``max_cap6018``, that the design
 repair put in for this load, but the buffer stands 214 um east of the SRAM
 pin (pin at x = 2,581.9 um, buffer at 2,796.5 um), so the output drives
-234 um of wire. The other output bits of the same SRAM drive 25 to 56 um.
+234 um of wire. The other output bits of the same SRAM drive 25 to 236 um
+(27 of the 64 more than 100 um), and bit 31's track beside the SRAM's
+output wires makes its load the largest (``runs/2026-12-25-sram-loads.rst``).
 At the slow corner, whose wire capacitance is 1.12 times the extracted
 one, the pin's load is 0.37 fF over the SRAM's limit. The first release
 2.0 layout, from the RTL before the mend, passed this check.
 
-Not done: a scripted ECO on the routed top that moves the buffer beside
-the SRAM pin (or a repair with a capacitance margin in the grade's top
-flow), and a new whole run. The miss stands in ``tb/pending``.
+The fix, a stage after routing that moves the buffer beside the SRAM pin,
+and the whole run that passed on it are in ``runs/2026-12-25-sram-loads.rst``.
 
 Own checks
 ----------

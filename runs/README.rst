@@ -807,6 +807,18 @@ first column.
      - 0 (sign-off)
      - 372,741
      - 14,137 synthesized
+   * - `SRAM loads`_
+     - qte_top_135
+     - whole sign-off after the new stage that moves the far buffer of one
+       SRAM output beside its pin (run at 4286c73): every check passed
+       (30), the output at 6.1 fF on the router's extraction
+     - +0.481
+     - 0
+     - +0.061
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 372,741
+     - 14,137 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
@@ -831,6 +843,7 @@ runs' size check and the reference build record.
 .. _ECO aim: 2026-12-24-eco-aim.rst
 .. _ECO wiring: 2026-12-25-eco-wiring.rst
 .. _release 2.0 mended: 2026-12-25-release-2.0-mended.rst
+.. _SRAM loads: 2026-12-25-sram-loads.rst
 .. _decks again: 2026-12-24-sp-decks.rst
 .. _mended sign-offs: 2026-12-24-mended-signoffs.rst
 

@@ -29,10 +29,10 @@ qte_top_135,hold_slack_ns,0.060759
 qte_top_135,max_delays_ns,57.407
 qte_top_135,period_ns,7.407
 qte_top_135,power_mw,105.399
-qte_top_135,setup_slack_ns,0.481041
+qte_top_135,setup_slack_ns,0.481042
 qte_top_135,synth_cells,14137
 qte_top_135,timed_endpoints,17370
-qte_top_135,wire_length_um,1.73627e+06
+qte_top_135,wire_length_um,1.73628e+06
 qte_top_135_eco,bench_bounds_checked,91464
 qte_top_135_eco,bench_choices_checked,240
 qte_top_135_eco,bench_cycles_per_mb,192
