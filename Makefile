@@ -50,6 +50,7 @@ include tools/tools.mk
 -include flow/release_2.2_review.mk
 -include flow/release_3.0.mk
 -include flow/release_4.0.mk
+-include flow/release_4.0_review.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/power_corner.mk
