@@ -10,9 +10,20 @@ SP_REVIEW_RTL := $(subst qte_sram_2p_512x32,qte_sram_1p_256x48,$(TOP_RTL))
 # The check reads the rule counter of the locked partition cases
 SP_REVIEW_BENCH := tb/qte_model_pkg.sv tb/qte_trial_bench_pkg.sv tb/qte_trial_sp_cases_pkg.sv \
 	tb/qte_stimulus_pkg.sv tb/qte_tb.sv
-# The review case, at the grade's period; the unchanged RTL also runs the
-# design file's twelve runs, which must pass with the new check
-SP_REVIEW_CASES := +test=held_half +seed=1,+test=held_half +seed=2
+# The review cases as test:seed, at the grade's period; the unchanged RTL
+# also runs the design file's twelve runs, which must pass with the check
+SP_REVIEW_CASES := held_half:1 held_half:2 held_chain:1
+# What each survivor must give in each case: the ERROR line that it must
+# fail with, or pass where its change does not act
+SP_REVIEW_EXPECT_98_held_half := ^ERROR edge [0-9]*: east got
+SP_REVIEW_EXPECT_103_held_half := ^ERROR edge [0-9]*: partition 3:
+SP_REVIEW_EXPECT_98_held_chain := ^ERROR edge [0-9]*: east got
+SP_REVIEW_EXPECT_103_held_chain := pass
+# Reuses of the held half that the unchanged RTL must judge in each case
+SP_REVIEW_REUSES_held_half := 1
+SP_REVIEW_REUSES_held_chain := 8
+sp_review_test = $(word 1,$(subst :, ,$(1)))
+sp_review_args = +test=$(call sp_review_test,$(1)) +seed=$(word 2,$(subst :, ,$(1))) +period_ns=$(GRADE_PERIOD)
 
 .PHONY: sp-review-bench
 
@@ -29,28 +40,24 @@ SP_REVIEW_SED_98 := $(call sp_review_mark,u_trial0) \
 SP_REVIEW_SED_103 := $(call sp_review_mark,u_trial3) \
 	-e '/^      held_pair <= read_address + 1'"'"'b1;$$/{n;s/^    end$$/    end else if (mutant_here)\n      held_pair <= read_address + 1'"'"'b1;/}'
 
-# Each mutant is judged run by run: it must fail with an ERROR line of its
-# own kind, the east port's for 98 and the held half check's at the last
-# partition for 103, and its flag must be set in its level buffer alone. A
-# run of the unchanged RTL must judge at least one reuse.
+# Each survivor is judged case by case: where it must fail, it must give
+# its ERROR line, and its flag must be set in its level buffer alone. A
+# case of the unchanged RTL must judge its reuses.
 SP_REVIEW_INSTANCE_98 := u_trial0
 SP_REVIEW_INSTANCE_103 := u_trial3
-SP_REVIEW_ERROR_98 := ^ERROR edge [0-9]*: east got
-SP_REVIEW_ERROR_103 := ^ERROR edge [0-9]*: partition 3:
 
 sp-review-bench: $(SP_SRC)/applied
 	rm -rf $(SP_REVIEW_DIR) && mkdir -p $(SP_REVIEW_DIR)
+	@printf '%s|%s|%s|%s\n' $(foreach case,$(SP_REVIEW_CASES),'$(call sp_review_args,$(case))' \
+		'$(SP_REVIEW_EXPECT_98_$(call sp_review_test,$(case)))' '$(SP_REVIEW_EXPECT_103_$(call sp_review_test,$(case)))' \
+		'$(SP_REVIEW_REUSES_$(call sp_review_test,$(case)))') > $(SP_REVIEW_DIR)/cases.txt
 	@$(PYTHON) -c 'import json, sys; \
-		period = " +period_ns=" + sys.argv[2]; \
-		cases = sys.argv[3].split(","); \
-		runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+		cases = [line.split("|")[0] for line in open(sys.argv[3] + "/cases.txt")]; \
+		runs = [run + " +period_ns=" + sys.argv[2] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
 		note = "by flow/release_4.0_review.mk from " + sys.argv[1]; \
-		json.dump({"generated": note, "bench": {"plusargs": [run + period for run in cases + runs]}}, \
-			open(sys.argv[4] + "/all.json", "w"), indent=2); \
-		json.dump({"generated": note, "bench": {"plusargs": [run + period for run in cases]}}, \
-			open(sys.argv[4] + "/cases.json", "w"), indent=2); \
-		open(sys.argv[4] + "/cases.txt", "w").writelines(run + period + "\n" for run in cases)' \
-		$(SP_DESIGN) $(GRADE_PERIOD) '$(SP_REVIEW_CASES)' $(SP_REVIEW_DIR)
+		json.dump({"generated": note, "bench": {"plusargs": cases + runs}}, open(sys.argv[3] + "/all.json", "w"), indent=2); \
+		json.dump({"generated": note, "bench": {"plusargs": cases}}, open(sys.argv[3] + "/cases.json", "w"), indent=2)' \
+		$(SP_DESIGN) $(GRADE_PERIOD) $(SP_REVIEW_DIR)
 	cp -r $(SP_SRC) $(SP_REVIEW_DIR)/rtl_as_is
 	patch --quiet --batch -p1 -d $(SP_REVIEW_DIR)/rtl_as_is < $(SP_REVIEW_PATCH)
 	for mutant in 98 103; do cp -r $(SP_REVIEW_DIR)/rtl_as_is $(SP_REVIEW_DIR)/mutant_$$mutant || exit 1; done
@@ -62,32 +69,42 @@ sp-review-bench: $(SP_SRC)/applied
 	grep -q 'end else if (mutant_here)' $(SP_REVIEW_DIR)/mutant_103/rtl/qte_level_buffer.sv
 	@start=$$(date +%s); $(call sp_review_bench,rtl_as_is,all) || exit 1; \
 	echo "rtl_as_is: all runs pass in $$(( $$(date +%s) - start )) s"
-	@status=0; cases=0; \
-	while read -r args; do cases=$$((cases + 1)); \
-		reuses=$$(sed -n 's/^FIGURE held_reuses_checked \([0-9]*\)$$/\1/p' $(SP_REVIEW_DIR)/rtl_as_is/bench/run$$cases.log); \
-		if [ -z "$$reuses" ] || [ "$$reuses" -eq 0 ]; then \
-			echo "rtl_as_is run$$cases ($$args): no reuse judged ('$$reuses')"; status=1; fi; \
+	@status=0; run=0; \
+	while IFS='|' read -r args expect98 expect103 reuses; do run=$$((run + 1)); \
+		got=$$(sed -n 's/^FIGURE held_reuses_checked \([0-9]*\)$$/\1/p' $(SP_REVIEW_DIR)/rtl_as_is/bench/run$$run.log); \
+		if [ -z "$$reuses" ] || [ -z "$$got" ] || [ "$$got" -lt "$$reuses" ]; then \
+			echo "rtl_as_is run$$run ($$args): '$$got' reuses judged, '$$reuses' wanted"; status=1; \
+		else echo "rtl_as_is run$$run ($$args): $$got reuses judged"; fi; \
 	done < $(SP_REVIEW_DIR)/cases.txt; \
-	test $$cases -gt 0 || { echo "no review case listed"; status=1; }; \
+	test $$run -gt 0 || { echo "no review case listed"; status=1; }; \
 	for mutant in 98 103; do \
-		case $$mutant in 98) instance=$(SP_REVIEW_INSTANCE_98); kind='$(SP_REVIEW_ERROR_98)'; what='east port wrong';; \
-			*) instance=$(SP_REVIEW_INSTANCE_103); kind='$(SP_REVIEW_ERROR_103)'; what='held half check fails';; esac; \
+		case $$mutant in 98) instance=$(SP_REVIEW_INSTANCE_98);; *) instance=$(SP_REVIEW_INSTANCE_103);; esac; \
 		start=$$(date +%s); \
 		$(call sp_review_bench,mutant_$$mutant,cases) > $(SP_REVIEW_DIR)/mutant_$$mutant.log 2>&1; \
-		seconds=$$(( $$(date +%s) - start )); run=0; caught=0; \
-		while read -r args; do run=$$((run + 1)); log=$(SP_REVIEW_DIR)/mutant_$$mutant/bench/run$$run.log; \
+		seconds=$$(( $$(date +%s) - start )); run=0; must=0; caught=0; \
+		while IFS='|' read -r args expect98 expect103 reuses; do run=$$((run + 1)); \
+			log=$(SP_REVIEW_DIR)/mutant_$$mutant/bench/run$$run.log; \
+			if [ $$mutant = 98 ]; then expect=$$expect98; else expect=$$expect103; fi; \
 			marks=$$(grep -c '^MUTANT ' $$log 2>/dev/null); \
 			if [ "$$marks" != 1 ] || ! grep -q "^MUTANT qte_tb.dut.$$instance.u_level_buffer$$" $$log; then \
 				echo "mutant_$$mutant run$$run ($$args): not in $$instance alone ($$log)"; status=1; \
-			elif grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
-				echo "mutant_$$mutant run$$run ($$args): passes with the survivor"; status=1; \
-			elif ! grep -q "$$kind" $$log; then \
-				echo "mutant_$$mutant run$$run ($$args): fails without the ERROR line it should give ($$log)"; status=1; \
-			else caught=$$((caught + 1)); \
-				echo "mutant_$$mutant run$$run ($$args): $$what from edge $$(grep -h -m 1 "$$kind" $$log | sed 's/^ERROR edge \([0-9]*\):.*/\1/'), first ERROR line: $$(grep -h -m 1 '^ERROR' $$log)"; \
+			elif [ -z "$$expect" ]; then \
+				echo "mutant_$$mutant run$$run ($$args): no expectation"; status=1; \
+			elif [ "$$expect" = pass ]; then \
+				if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+					echo "mutant_$$mutant run$$run ($$args): passes, where the survivor does not act"; \
+				else echo "mutant_$$mutant run$$run ($$args): fails where the survivor does not act ($$log)"; status=1; fi; \
+			else must=$$((must + 1)); \
+				if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+					echo "mutant_$$mutant run$$run ($$args): passes with the survivor"; status=1; \
+				elif ! grep -q "$$expect" $$log; then \
+					echo "mutant_$$mutant run$$run ($$args): fails without its ERROR line '$$expect' ($$log)"; status=1; \
+				else caught=$$((caught + 1)); \
+					echo "mutant_$$mutant run$$run ($$args): '$$expect' from edge $$(grep -h -m 1 "$$expect" $$log | sed 's/^ERROR edge \([0-9]*\):.*/\1/'), first ERROR line: $$(grep -h -m 1 '^ERROR' $$log)"; \
+				fi; \
 			fi; \
 		done < $(SP_REVIEW_DIR)/cases.txt; \
-		echo "mutant_$$mutant: $$caught of $$run runs caught in $$seconds s"; \
-		test $$run -gt 0 || status=1; \
+		echo "mutant_$$mutant: caught in $$caught of the $$must runs that must fail, $$run runs in $$seconds s"; \
+		test $$must -gt 0 || status=1; \
 	done; \
 	exit $$status

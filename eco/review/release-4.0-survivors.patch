@@ -2,7 +2,8 @@ Better test for release 4.0's top mutant survivors 98 and 103, for review.
 
 The testbench of release 2.1 and the bench part of release 4.0's patch are
 locked, so this patch is not applied by make to the release's sources. It
-adds to the top-level bench one check of the top's internals and one case.
+adds to the top-level bench one check of the top's internals and two
+cases.
 
 The check: at every read-out start of each partition, the level buffer
 takes the first pair from the held odd half (reuse) exactly when the
@@ -19,16 +20,26 @@ words of each aim: candidates 0 and 1 on the first partition, so the second
 read-out is at the held pair on the other lane and must read its word
 again, and candidate 6 twice on the last partition, so the fourth
 continues the third and must take the held half. Every first pair
-quantizes differently in the two lanes. The case fails if a decision or a
-count of read-outs misses its plan.
+quantizes differently in the two lanes. The case held_chain gives channels
+0 and 1 targets that every candidate holds, so each macroblock takes its
+channel's candidate of the smallest quantiser_scale, 0 and 6. After a
+one-pair head five macroblocks of channel 0 and five of channel 1 come
+back to back, so each read-out of the first and of the last partition
+after its first continues the last on lane 0 and takes the held half on
+the edge after the final read. Each case fails if a decision or a count
+of read-outs misses its plan.
 
 Survivor 98 (held_lane loads 1 at the final read, in u_trial0) makes the
-first partition take lane 0's held pair for the read-out on lane 1, so the
-macroblock's first pair leaves the east port with the wrong levels.
-Survivor 103 (held_pair loads on every edge, in u_trial3) moves the held
-pair to an even address on the idle edges after the final read, so the
-continuing read-out reads its word again. It puts out the same pairs, so
-only the check of the internals sees it.
+first partition take lane 0's held pair for the read-out on lane 1 in
+held_half, so the macroblock's first pair leaves the east port with the
+wrong levels. In held_chain it reads every held pair's word again, and
+the third extra read overflows lane 0's write buffer, so pairs are lost
+and the east port shows it again. Survivor 103 (held_pair loads on every
+edge, in u_trial3) moves the held pair to an even address on the idle
+edges after the final read, so the continuing read-out of held_half reads
+its word again. It puts out the same pairs, so only the check of the
+internals sees it, and it passes held_chain, whose read-outs start on the
+edge after each final read, where the held pair is still right.
 
 The check names RTL signals inside the top, so the bench no longer builds
 on the netlists that sign-off's gate-level runs need, and it stays out of
@@ -111,7 +122,7 @@ survivor put in by hand.
      bounds_close();
      $display("FIGURE bounds_checked %0d", bounds_checked);
      $display("bounds: %0d levels checked in %0d macroblocks, %0d misses, %0d macroblocks with a scale code of two quantiser_scales",
-@@ -2233,6 +2292,68 @@
+@@ -2233,6 +2292,102 @@
      finish_run();
    endtask
  
@@ -177,14 +188,49 @@ survivor put in by hand.
 +    finish_run();
 +  endtask
 +
++  // Continuing chains: with targets that every candidate holds, each
++  // macroblock takes its channel's candidate of the smallest
++  // quantiser_scale, candidate 0 for channel 0 and candidate 6 for channel
++  // 1. After a one-pair head, five macroblocks of channel 0 and then five of
++  // channel 1 come back to back, so the first and the last partition each
++  // make five read-outs on lane 0 at odd bases, and each after the first
++  // continues the last and takes the held half on the edge after the final
++  // read.
++  task automatic test_held_chain();
++    coefs_t coefs;
++    coefs_t head;
++    stim.power_up();
++    stim.write_all_matrices();
++    stim.configure(0, 0, 0, 0, 0, 1, sd_codes, 16000000, 0, 64'd1100 <<< 16);
++    stim.configure(1, 0, 0, 0, 0, 1, '{8, 9, 10, 11, 12, 13, 2, 14}, 16000000, 0, 64'd1100 <<< 16);
++    stim.idle(8);
++    stim.make_coefs(0, 20, 0, head);
++    stim.send_mb_head(0, 0, 0, 0, 2, head, 1);
++    for (int i = 0; i < 10; i++) begin
++      stim.make_coefs(0, 40, 0, coefs);
++      stim.send_mb(i / 5, 0, 0, 0, 2, coefs);
++    end
++    stim.idle(LATENCY + PAIRS);
++    sync();
++    if (model.chosen_histogram[0] != 5 || model.chosen_histogram[6] != 5)
++      model.bench_error($sformatf("%0d macroblocks chose candidate 0 and %0d candidate 6, the plan 5 each",
++                                  model.chosen_histogram[0], model.chosen_histogram[6]));
++    for (int p = 0; p < 4; p += 3)
++      if (held_rule[p].readouts != 5 || held_rule[p].spends != 1 || held_rule[p].continuing != 4)
++        fail($sformatf("partition %0d made %0d read-outs, %0d at odd bases that do not continue and %0d that continue, the plan 5, 1 and 4",
++                       p, held_rule[p].readouts, held_rule[p].spends, held_rule[p].continuing));
++    finish_run();
++  endtask
++
    // Start
  
    initial begin
-@@ -2384,6 +2505,7 @@
+@@ -2384,6 +2539,8 @@
        "misaddressed_resets": test_misaddressed_resets();
        "misaddressed_phase": test_misaddressed_phase();
        "misaddressed_all": test_misaddressed_all();
 +      "held_half": test_held_half();
++      "held_chain": test_held_chain();
        default: begin
          $display("BENCH FAIL unknown test %s", test_name);
          $finish(0);
