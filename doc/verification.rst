@@ -1025,6 +1025,8 @@ holds where the top drives the partition.
    * - ``make sp-cases``
      - The patch's seven cases (below) pass, and the breaks that a counter
        at the pins finds equal the level buffer's own count in every run.
+   * - ``make sp-review-bench``
+     - The better test for the top's survivors 98 and 103 (below).
    * - ``make check-sp-ports``
      - Port traces of the sky130 reference, the synthesized netlists and
        both routed netlists equal release 2.2's patched RTL in the twelve
@@ -1093,6 +1095,51 @@ reset is not seen at the pins either, since pending writes drain before
 any new pair arrives and a new write of the held pair cancels it. Both
 are kept in the design because the plan's operation asks for them, and
 both are listed in ``tb/pending``.
+
+Sign-off's draw over release 4.0's top keeps two survivors at line 99 of
+``qte_level_buffer.sv``, where the final read of a read-out at an odd base
+sets the held half's lane and pair. The block bench never reads a held
+pair: its only read-outs at odd bases, three in the protocol run, each
+follow a cut-short head. Survivor 98 (``held_lane`` loads 1, in
+``u_trial0``) gives lane 0's held half to lane 1: when the first partition
+reads a macroblock at an odd base on lane 0 and the next one, whose first
+pair is the held one, on lane 1, it puts out lane 0's pair first and the
+east port shows the wrong levels. On lane 0 it reads each held pair's word
+again, and three such read-outs back to back overflow the write buffer.
+Survivor 103 (``held_pair`` loads on every edge, in ``u_trial3``) moves the
+held pair to an even address on the first idle edge after the final read,
+so a read-out that continues the last one after an idle edge reads its base
+word again. That word holds the same pair, since a continuing read-out
+needs that no write of the pair came since, so only a write buffer overflow
+could show at the ports. ``checks/held_half_search.py`` runs a model of the
+level buffer's port logic through every state that the top's schedule
+reaches from blocks of a gap, a cut-short head and a macroblock read on
+lane 0 or by another partition. With gaps of 0 to 8, 13 to 15, 100 and 203
+to 208 edges and heads of 0 to 5, 13 to 15, 97, 190 and 191 pairs, the peak
+occupancy is 1 with and without survivor 103 (412 and 405 states), so the
+survivor is equivalent at the block's ports, by an argument that is
+complete only for the schedules searched.
+
+``eco/review/release-4.0-survivors.patch`` adds a check and two cases to a
+copy of the bench. At every read-out start of each partition the level
+buffer must take the held half exactly when the read-out rule of the
+interface notes says that the read-out continues the last one, as the
+locked cases' rule counter finds it from the partition's pins. The case
+``held_half`` reads the held pair on the other lane of the first partition
+and continues a read-out on the last after the aim's two words;
+``held_chain`` makes five read-outs back to back at odd bases on lane 0 of
+each. The check names signals inside the top, so it stays out of the
+locked bench. ``make sp-review-bench`` runs the three cases and the design
+file's twelve runs on the unchanged RTL, where all pass (1, 1 and 8 reuses
+judged in the cases, none in the twelve), and the cases on copies with each
+survivor put in by sed in its own level buffer alone. Survivor 98 fails all
+three at the east port: from edge 1057 in ``held_half``, where the check
+fires at 1051, and from edge 1465 in ``held_chain``, after the overflow
+assertion. Survivor 103 fails both runs of ``held_half`` from edge 1439,
+through the check alone, and passes ``held_chain``, whose read-outs start
+on the edge after each final read, as the model says. The target takes
+about 110 s, 99 s of it for the unchanged RTL's fifteen runs. The patch
+applies beside release 2.2's review patch in either order.
 
 The project's older flat timing script reads no view of the 256x48 and
 leaves such SRAMs untimed without a message. Release 4.0's flat timing
