@@ -126,4 +126,21 @@ stricter antenna check of both levels, cells by class, the layout check
 and the path table (rate decision +1.129 ns, SRAM clock advance at least
 0.841 ns at the top and 0.969 ns in the partition).
 
-Not run again: release 2.0's release bars on the top.
+Release bars
+------------
+
+``make grade-release`` at 4286c73 passed the partition's release run
+(``2026-12-25-sram-loads/qte_trial_135.release.txt``)::
+
+    SIGNOFF PASS qte_trial_135: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the survivors of release 2.0's record (2 and 29 of all, 96, 97, 103,
+105, 108 and 109 of the control mutants). Its top run was stopped after
+its coverage check, to leave memory for the retry of release 4.0's decks
+check, and run again alone with ``signoff run signoff/qte_top_135.toml
+-j 8 --release`` at 9840a72, on the same layout, 2,942 s
+(``2026-12-25-sram-loads/qte_top_135.release.txt``)::
+
+    SIGNOFF PASS qte_top_135: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's survivors are those of the whole run: 2, 23, 94, 101 and 109.
