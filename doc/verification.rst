@@ -1027,6 +1027,10 @@ holds where the top drives the partition.
        at the pins finds equal the level buffer's own count in every run.
    * - ``make sp-review-bench``
      - The better test for the top's survivors 98 and 103 (below).
+   * - ``make sp-held-search``
+     - The level buffer model's self-test, then its search for the RTL and
+       survivor 103 over the gaps and heads below, with no write buffer
+       overflow (about 9 minutes).
    * - ``make check-sp-ports``
      - Port traces of the sky130 reference, the synthesized netlists and
        both routed netlists equal release 2.2's patched RTL in the twelve

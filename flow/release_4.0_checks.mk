@@ -333,7 +333,7 @@ RELEASE_40_STAGES := sp-synth sp-partition signoff-qte_trial_sp check-sp-layout 
 	sp-top-sides sp-top-congestion \
 	sp-handoff check-sp-handoff-timing check-sp-top-pins sp-bench sp-partition-bench sp-cases \
 	check-sp-rtl-identity check-sp-top-rtl check-sp-ports check-sp-own sp-cells sp-power sp-power-units \
-	sp-clock-report sp-selftests sp-review-bench
+	sp-clock-report sp-selftests sp-review-bench sp-held-search
 
 signoff-4.0:
 	$(call run_stages,compact-layout compact-handoff $(RELEASE_40_STAGES),$(BUILD)/signoff_stages_4.0.txt)

@@ -108,3 +108,19 @@ sp-review-bench: $(SP_SRC)/applied
 		test $$must -gt 0 || status=1; \
 	done; \
 	exit $$status
+
+# Write buffer occupancy under the top's schedule, on the model of the level
+# buffer's port logic: its self-test must see survivor 98 overflow, and the
+# search over the gaps and heads that the verification notes give must find
+# no overflow for the RTL as it is or with survivor 103 (about 8 minutes).
+SP_SEARCH_GAPS := 0,1,2,3,4,5,6,7,8,13,14,15,100,203,204,205,206,207,208
+SP_SEARCH_HEADS := 0,1,2,3,4,5,13,14,15,97,190,191
+.PHONY: sp-held-search
+
+sp-held-search:
+	@mkdir -p $(SP_REVIEW_DIR)
+	$(PYTHON) checks/held_half_search.py --selftest
+	$(PYTHON) checks/held_half_search.py $(SP_SEARCH_GAPS) $(SP_SEARCH_HEADS) none 103 \
+		> $(SP_REVIEW_DIR)/held_search.txt
+	@cat $(SP_REVIEW_DIR)/held_search.txt
+	@! grep -q '^  overflow' $(SP_REVIEW_DIR)/held_search.txt
