@@ -5,7 +5,7 @@ Sign-off's decks check has never ended on release 4.0's top
 (``runs/2026-12-24-reset-mend.rst``), so its DRC and LVS are not judged.
 
 Sign-off again
---------------
+---------------
 
 ``signoff run signoff/qte_top_sp.toml -j 4 --only drc`` with its own
 output folder, sign-off 1.6d, on the mended top of the build of commit
@@ -30,6 +30,23 @@ The run was stopped at 16:25 UTC (``2026-12-24-sp-decks/kit_drc.txt``) to free t
 The step behaves as it did in both earlier runs, one of which ran for over
 4 h 23 min and reached 35.8 GB. The row in ``tb/pending`` keeps its reason
 starting ``tool:``.
+
+Another attempt
+---------------
+
+``signoff run signoff/qte_top_sp.toml -j 4 --only decks`` with its own
+output folder, sign-off 1.6d, on the same top, from 05:38 UTC on
+2026-12-25. Release 2.0's whole run and release bars, its own checks, a
+CI run and short simulations shared the machine, and the release run of
+release 2.0's top was stopped and run again later so that the decks run
+kept its memory (``runs/2026-12-25-sram-loads.rst``). The script that writes the database table
+(``decks/database.log``) ended within its first minute. Sign-off's own
+work on that table then ran on one core for 4 h 50 min, growing to
+14.6 GB after 92 minutes, 30.8 GB after 102 and 33.9 GB at the end,
+without writing anything more or reaching the black-box step. It was
+stopped at 10:28 UTC to land the day's work. So this attempt also has no
+verdict, and the row in ``tb/pending`` keeps its reason starting
+``tool:``.
 
 The kit's DRC deck
 ------------------

@@ -807,6 +807,18 @@ first column.
      - 0 (sign-off)
      - 372,741
      - 14,137 synthesized
+   * - `decks again`_
+     - qte_top_sp
+     - sign-off's decks check alone on the reset mend's build, one more
+       attempt on this top (810a065): no verdict after 4 h 50 min on one
+       core at 33.9 GB, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not judged
+     - 398,185
+     - 13,938 synthesized
    * - `SRAM loads`_
      - qte_top_135
      - whole sign-off after the new stage that moves the far buffer of one
