@@ -451,18 +451,18 @@ path comes near. Each level buffer output goes straight into a register
 placed within about 100 um of its DOUT pin, with no logic between, because
 6.6 ns of the 8.695 ns period is spent inside the two-port macro. The DOUT
 pins spread over the whole width of a macro (from 19 to 666 um on the
-two-port one), so these registers are spread along the pin edge too. The
-partitions keep this in every release, with at most 84 um of wire from a
-DOUT pin.
+two-port one), so these registers are spread along the pin edge too.
 
 The top's single-port SRAMs give their data 5.2 ns after the clock, and
 no constraint holds their registers at the pins, so placement pulls some
-of them toward their loads. In the routed tops of every release (the final
-DEFs of the development build at commit 4286c73), up to 40 of the VBV
+of them toward their loads. We read the final DEFs of every release in the
+development build at commit 4286c73 by hand, summing the wire of each DOUT
+net, and no kept check measures it. In every top up to 40 of the VBV
 SRAM's 64 outputs drive more than 100 um of wire, up to 238 um, often
-through a buffer that repair added for the load. Sign-off's timing and
-electrical checks judge these paths, and they pass. The 135 MHz grade's
-top needs the routed repair described in its section for one of them.
+through a buffer that repair added for the load, while the partitions'
+level buffers drive at most 84 um. Sign-off's timing and electrical checks
+judge these paths, and they pass. The 135 MHz grade's top needs the routed
+repair described in its section for one of them.
 
 Port budgets
 ------------

@@ -1120,7 +1120,8 @@ level buffer's port logic through every state that the top's schedule
 reaches from blocks of a gap, a cut-short head and a macroblock read on
 lane 0 or by another partition. With gaps of 0 to 8, 13 to 15, 100 and 203
 to 208 edges and heads of 0 to 5, 13 to 15, 97, 190 and 191 pairs, the peak
-occupancy is 1 with and without survivor 103 (412 and 405 states), so the
+occupancy is 1 with and without survivor 103 (412 and 405 states, ``make
+sp-held-search`` on the script of commit 87dff33, 9 min 20 s), so the
 survivor is equivalent at the block's ports, by an argument that is
 complete only for the schedules searched.
 
@@ -1142,7 +1143,8 @@ fires at 1051, and from edge 1465 in ``held_chain``, after the overflow
 assertion. Survivor 103 fails both runs of ``held_half`` from edge 1439,
 through the check alone, and passes ``held_chain``, whose read-outs start
 on the edge after each final read, as the model says. The target takes
-about 110 s, 99 s of it for the unchanged RTL's fifteen runs. The patch
+74 s at commit 87dff33 with three threads, most of it for the unchanged
+RTL's fifteen runs. The patch
 applies beside release 2.2's review patch in either order.
 
 The project's older flat timing script reads no view of the 256x48 and

@@ -39,8 +39,9 @@ output folder, sign-off 1.6d, on the same top, from 05:38 UTC on
 2026-12-25. Release 2.0's whole run and release bars, its own checks, a
 CI run and short simulations shared the machine, and the release run of
 release 2.0's top was stopped and run again later so that the decks run
-kept its memory (``runs/2026-12-25-sram-loads.rst``). The script that writes the database table
-(``decks/database.log``) ended within its first minute. Sign-off's own
+kept its memory (``runs/2026-12-25-sram-loads.rst``). The script that
+writes the database table (``decks/database.log``) ended within its first
+minute. Sign-off's own
 work on that table then ran on one core for 4 h 50 min, growing to
 14.6 GB after 92 minutes, 30.8 GB after 102 and 33.9 GB at the end,
 without writing anything more or reaching the black-box step. It was

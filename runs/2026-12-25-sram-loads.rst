@@ -18,7 +18,9 @@ took the net along 214.5 um of Metal3 beside the SRAM's other output
 wires, with 19.2 um of Metal2.
 
 The earlier record said that the other outputs of this SRAM drive 25 to
-56 um. That is wrong. The routed DEF gives 25 to 236 um: 27 of the 64
+56 um. That is wrong. Summing each DOUT net's wire segments in the
+route stage's DEF (a reading by hand, not a kept check) gives 25 to
+236 um: 27 of the 64
 outputs drive more than 100 um and 16 more than 150 um, many of them
 through a buffer of the same repair. Bit 31 is over the limit because of
 its track more than its length: routing the same two nets again with the
@@ -26,7 +28,8 @@ buffer left in place gave 30.2 fF over a route of the same length, so
 most of the 64.2 fF is coupling to the neighbouring wires. A new route
 alone would pass by chance, so the stage moves the buffer.
 
-Every top of every release shows the same pattern (the plan, section SRAM
+The same reading of the final DEFs of every release in the development
+build at 4286c73 shows the same pattern (the plan, section SRAM
 clocking): the partitions keep their level buffers' registers at the
 pins, the top does not hold the single-port SRAMs' registers there. It is
 listed as a weakness in ``tb/pending``.
@@ -106,11 +109,12 @@ recorded figures against the failed run:
      - 1,736,280 um
    * - Mutants caught, all and control
      - 93.3%, 85%
-     - the same, survivors 2, 23, 94, 101 and 109
+     - 93.3% (28 of 30), 85% (17 of 20), survivors 2, 23, 94, 101
+       and 109
 
 Of the figures in ``runs/signoff.csv`` only the wire length (by about
-10 um) and the setup slack (by 0.000001 ns) changed. ``qte_top_135.png`` in the same
-folder is the routed top as judged.
+10 um) and the setup slack (by 0.000001 ns) changed. ``qte_top_135.png``
+in the same folder is the routed top as judged.
 
 Own checks
 ----------

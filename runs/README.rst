@@ -823,7 +823,9 @@ first column.
      - qte_top_135
      - whole sign-off after the new stage that moves the far buffer of one
        SRAM output beside its pin (run at 4286c73): every check passed
-       (30), the output at 6.1 fF on the router's extraction
+       (30), the output at 6.1 fF on the router's extraction; then the
+       release bars on the same layout (run at 9840a72): every check
+       passed (31)
      - +0.481
      - 0
      - +0.061
@@ -831,6 +833,17 @@ first column.
      - 0 (sign-off)
      - 372,741
      - 14,137 synthesized
+   * - `SRAM loads`_
+     - qte_trial_135
+     - release bars of the unchanged partition (make grade-release at
+       4286c73): every check passed (30), release 2.0's survivors
+     - +0.690
+     - 0
+     - +0.067
+     - 0 (sign-off routing)
+     - 0 (sign-off)
+     - 193,098
+     - 9,164 synthesized
 
 Synthesis at RTL freeze (5e4f68e) gives 9,107 cells for the partition
 (1,526 registers), 13,444 for the top's own logic (3,628 registers) and
