@@ -4,7 +4,7 @@
 
 RESET_DIR := $(BUILD)/reset_bench
 RESET_BENCH := tests/reset_tb.sv
-RESET_TESTS := core_fall_after_rise link_fall_after_rise alloc_restart
+RESET_TESTS := core_fall_after_rise link_fall_after_rise alloc_restart link_outputs
 RESET_SECONDS ?= 300
 
 # The cut test runs clk_core at 3.5 ns, where edge k+37 comes less than a

@@ -212,6 +212,27 @@ new allocation and the core must use it. This last case runs once more at a
 ``clk_core`` period short enough that the core enters reset before the link
 can see the acknowledge.
 
+A fourth case holds ``mux_cplx_ready`` low while three pictures of a
+channel close, so the third one's message replaces the second's and
+carries ``mux_cplx_overrun``. The first message is taken, and the link is
+reset while the overrun message is offered. In every case, at power-up
+too, each ``mux_*`` output must be 0 from the 8th ``clk_mux`` edge after
+``rst_mux_n`` falls until the 2nd after it rises, as the specification's
+section Clocks and resets clears them. After the reset the message outputs
+must stay 0 until ``mux_cplx_valid`` rises again. The specification does
+not say what they show between messages, so this part is stricter than it;
+the RTL loads them only with a new message. The case fails if no edge in or
+after that reset was checked, or if the message does not come back after
+the reset. The locked bench reads the message outputs only while
+``mux_cplx_valid`` is high, so it cannot see a wrong reset value on them.
+A copy of the RTL whose link resets ``mux_cplx_overrun`` to 1 fails all
+five runs of ``make reset-bench-rtl RESET_RTL_DIR=<copy>/rtl``, each from
+the 8th ``clk_mux`` edge of power-up. So does a copy that resets
+``mux_cplx_channel`` to 15. A copy that never loads ``mux_cplx_overrun``
+from the core fails the fourth case alone, because no overrun message is
+offered before the link reset. All three copies were run on the commit
+that added this case.
+
 Partition testbench
 -------------------
 

@@ -224,7 +224,8 @@ module reset_tb;
   longint take_mux_edge = -1;
   longint take_core_edge = -1;
   realtime take_time;
-  longint link_fall_edge = -1;
+  // Both pins are low from time 0, as if rst_mux_n fell just after edge 0.
+  longint link_fall_edge = 0;
   longint link_rise_edge = -1;
 
   always @(posedge clk_mux) begin
@@ -245,19 +246,72 @@ module reset_tb;
     north_checks();
   end
 
+  // From the given clk_mux edge after rst_mux_n fell until the 2nd after it
+  // rises
+  function automatic bit link_window(int first);
+    return link_fall_edge >= 0 && mux_edge >= link_fall_edge + first &&
+           (rst_mux_n === 1'b0 || mux_edge <= link_rise_edge + 2);
+  endfunction
+
   // mux_alloc_ready must be 0 from the 4th clk_mux edge after rst_mux_n
   // falls until the 2nd after it rises, and from the 3rd after rst_core_n
   // falls for as long as that pin is low
   task automatic north_checks();
     bit link_quiet;
     bit core_quiet;
-    link_quiet = link_fall_edge >= 0 && mux_edge >= link_fall_edge + 4 &&
-                 (rst_mux_n === 1'b0 || mux_edge <= link_rise_edge + 2);
+    link_quiet = link_window(4);
     core_quiet = core_fall_mux_edge >= 0 && rst_core_n === 1'b0 && mux_edge >= core_fall_mux_edge + 3;
     if ((link_quiet || core_quiet) && mux_alloc_ready !== 1'b0)
       fail($sformatf("mux_alloc_ready %b %0d clk_mux edges after %s fell", mux_alloc_ready,
                       link_quiet ? mux_edge - link_fall_edge : mux_edge - core_fall_mux_edge,
                       link_quiet ? "rst_mux_n" : "rst_core_n"));
+    link_output_checks();
+  endtask
+
+  // A link reset clears every mux_* output (the specification, section
+  // Clocks and resets): all are 0 from the 8th clk_mux edge after rst_mux_n
+  // falls until the 2nd after it rises. The message outputs must then stay 0
+  // until mux_cplx_valid rises, which is stricter than the specification:
+  // it does not say what they show between messages. One report for each
+  // fall of the pin.
+  bit link_cleared;
+  longint link_reset_edges;
+  longint cleared_edges;
+  longint link_reported_fall = -1;
+
+  function automatic string mux_outputs();
+    return $sformatf("mux_alloc_ready %b mux_cplx_valid %b mux_cplx_channel %h mux_cplx_picture_type %h mux_cplx_complexity %h mux_cplx_bits %h mux_cplx_overrun %b",
+                     mux_alloc_ready, mux_cplx_valid, mux_cplx_channel, mux_cplx_picture_type,
+                     mux_cplx_complexity, mux_cplx_bits, mux_cplx_overrun);
+  endfunction
+
+  task automatic link_output_checks();
+    bit link_reset;
+    bit message_zero;
+    link_reset = link_window(8);
+    message_zero = mux_cplx_channel === '0 && mux_cplx_picture_type === '0 && mux_cplx_complexity === '0 &&
+                   mux_cplx_bits === '0 && mux_cplx_overrun === 1'b0;
+    if (link_reset) begin
+      link_cleared = 1;
+      link_reset_edges++;
+      if ((mux_alloc_ready !== 1'b0 || mux_cplx_valid !== 1'b0 || !message_zero) &&
+          link_reported_fall != link_fall_edge) begin
+        link_reported_fall = link_fall_edge;
+        fail($sformatf("link in reset %0d clk_mux edges after rst_mux_n fell: %s", mux_edge - link_fall_edge,
+                        mux_outputs()));
+      end
+    end else if (link_cleared) begin
+      if (mux_cplx_valid === 1'b1)
+        link_cleared = 0;
+      else begin
+        cleared_edges++;
+        if (!message_zero && link_reported_fall != link_fall_edge) begin
+          link_reported_fall = link_fall_edge;
+          fail($sformatf("no message since the link reset, %0d clk_mux edges after rst_mux_n rose: %s",
+                          mux_edge - link_rise_edge, mux_outputs()));
+        end
+      end
+    end
   endtask
 
   task automatic offer_allocation(longint drain);
@@ -560,6 +614,74 @@ module reset_tb;
       $display("%0d runs took the first allocation within a clk_mux period before edge k+37", cut_runs);
   endtask
 
+  // Pictures of the channel close while the multiplexer takes nothing, so
+  // the third closed picture replaces the second's message and carries
+  // mux_cplx_overrun. The link is reset while that message is offered: every
+  // mux_* output must go to 0 and the message data must stay 0 until the
+  // message is offered again.
+  task automatic test_link_outputs();
+    coefs_t coefs;
+    longint limit;
+    longint edges_before;
+    longint cleared_before;
+    bit overrun_offered;
+    mux_cplx_ready = 1'b0;
+    power_up(1);
+    if (link_reset_edges == 0)
+      fail("no clk_mux edge was checked while the link was in reset at power-up");
+    stim.write_matrix(1);
+    configure_channel(0);
+    stim.make_coefs(1, 20, 0, coefs);
+    repeat (4)
+      stim.send_mb(CHANNEL, 1, 1, 1, 1, coefs);
+    stim.idle(300);
+    sync();
+
+    // The first closed picture is offered; take it.
+    if (mux_cplx_valid !== 1'b1 || mux_cplx_overrun !== 1'b0) begin
+      fail($sformatf("first closed picture not offered without overrun: %s", mux_outputs()));
+      return;
+    end
+    @(negedge clk_mux);
+    mux_cplx_ready = 1'b1;
+    @(negedge clk_mux);
+    mux_cplx_ready = 1'b0;
+
+    // The third picture's message, which replaced the second's, follows.
+    limit = mux_edge + 20;
+    while (!(mux_cplx_valid === 1'b1 && mux_cplx_overrun === 1'b1) && mux_edge < limit)
+      @(negedge clk_mux);
+    overrun_offered = mux_cplx_valid === 1'b1 && mux_cplx_overrun === 1'b1;
+    if (!overrun_offered) begin
+      fail($sformatf("no message with mux_cplx_overrun offered 20 clk_mux edges after the first was taken: %s",
+                      mux_outputs()));
+      return;
+    end
+    $display("offered before the link reset: %s", mux_outputs());
+
+    // Link reset with that message offered
+    edges_before = link_reset_edges;
+    cleared_before = cleared_edges;
+    link_pin(0);
+    wait_low(core_edge, link_fall_edge, 60);
+    link_pin(1);
+    limit = mux_edge + 40;
+    while (mux_cplx_valid !== 1'b1 && mux_edge < limit)
+      @(negedge clk_mux);
+    if (link_reset_edges == edges_before || cleared_edges == cleared_before)
+      fail($sformatf("the link reset was checked on %0d clk_mux edges in reset and %0d after it",
+                      link_reset_edges - edges_before, cleared_edges - cleared_before));
+    if (mux_cplx_valid !== 1'b1)
+      fail("the message in flight was not offered again 40 clk_mux edges after rst_mux_n rose");
+    else
+      $display("offered again %0d clk_mux edges after rst_mux_n rose: %s", mux_edge - link_rise_edge,
+               mux_outputs());
+    mux_cplx_ready = 1'b1;
+    repeat (4) @(negedge clk_mux);
+    $display("link reset checked on %0d clk_mux edges in reset and %0d after it, before the next message",
+             link_reset_edges - edges_before, cleared_edges - cleared_before);
+  endtask
+
   // Run
   realtime watchdog_ns;
 
@@ -584,6 +706,7 @@ module reset_tb;
       "link_fall_after_rise": test_link_fall_after_rise();
       "alloc_restart": test_alloc_restart(0);
       "alloc_restart_cut": test_alloc_restart(1);
+      "link_outputs": test_link_outputs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0 && !aborted)
