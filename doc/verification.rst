@@ -221,9 +221,11 @@ too, each ``mux_*`` output must be 0 from the 8th ``clk_mux`` edge after
 section Clocks and resets clears them. After the reset the message outputs
 must stay 0 until ``mux_cplx_valid`` rises again. The specification does
 not say what they show between messages, so this part is stricter than it;
-the RTL loads them only with a new message. The case fails if no edge in or
-after that reset was checked, or if the message does not come back after
-the reset. The locked bench reads the message outputs only while
+the RTL loads them only with a new message. The case fails if no edge was
+checked while the link was in reset at power-up, if no edge was checked in
+that reset or none between it and the next message, or if no message is
+offered within 40 ``clk_mux`` edges after the reset. It does not compare
+that message with the one offered before the reset. The locked bench reads the message outputs only while
 ``mux_cplx_valid`` is high, so it cannot see a wrong reset value on them.
 A copy of the RTL whose link resets ``mux_cplx_overrun`` to 1 fails all
 five runs of ``make reset-bench-rtl RESET_RTL_DIR=<copy>/rtl``, each from
